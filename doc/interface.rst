@@ -1,0 +1,424 @@
+Denpasar-LVP interface
+======================
+
+This document gives what the core and the APB master see at the ports of
+``lvp``: every port, every register, the cycle in which each result appears, and
+the outcome wherever requests meet on one bank, row, entry or register. The
+fields, encodings and update rules it refers to are defined in the Denpasar-LVP
+specification.
+
+Conventions
+-----------
+
+Vectors are flattened per slot. Slot i of a W-bit field sits at ``[W*i +: W]``.
+Every interface is qualified by its valid bits and has no back-pressure. A
+request presented in cycle t is registered at the rising ``clk`` edge that ends
+cycle t. Every input goes straight into a register and every output, the APB
+outputs included, comes straight from one. Every ``ren_`` field of slot i other
+than ``ren_valid[i]`` is 0 while ``ren_valid[i]`` is 0, and every ``ren_cvu_``
+field of slot i other than ``ren_cvu_valid[i]`` is 0 while ``ren_cvu_valid[i]``
+is 0.
+
+The core copy of the control word is the predict enable, CVU enable and
+threshold as the core domain holds them. It follows the CTRL and THRESHOLD
+registers as described under "Control word".
+
+Clock, reset and scan ports
+---------------------------
+
+============= ===== ====== ====== ==================================================================
+Port          Dir   Width  Edge   Description
+============= ===== ====== ====== ==================================================================
+``clk``       in    1      west   core clock, 1.111 ns in functional mode, 10 ns in shift
+``pclk``      in    1      west   APB clock, 10 ns, asynchronous to ``clk``
+``rst_n``     in    1      west   core reset, active low, asserted asynchronously
+``presetn``   in    1      west   APB reset, active low, asserted asynchronously
+``scan_en``   in    1      west   scan shift enable, also the test enable of every clock gate
+``scan_in``   in    9      west   chain inputs, [7:0] on ``clk``, [8] on ``pclk``
+``scan_out``  out   9      west   chain outputs, [7:0] on ``clk``, [8] on ``pclk``
+============= ===== ====== ====== ==================================================================
+
+Lookup
+------
+
+=============== ===== ======== ====== ===========================================================
+Port            Dir   Width    Edge   Description
+=============== ===== ======== ====== ===========================================================
+``disp_valid``  in    3        north  lookup valid per slot
+``disp_pc``     in    3 x 48   north  load PC
+``ren_valid``   out   3        north  result of the lookup presented seven cycles earlier
+``ren_predict`` out   3        north  a prediction is made
+``ren_value``   out   3 x 64   north  value of a granted hit, else 0
+``ren_class``   out   3 x 2    north  snapshot class
+``ren_conf``    out   3 x 3    north  snapshot confidence
+``ren_granted`` out   3        north  snapshot granted
+``ren_hit``     out   3        north  snapshot tag hit
+``ren_stride``  out   3 x 16   north  snapshot stride
+=============== ===== ======== ====== ===========================================================
+
+A valid lookup presented in cycle t is answered in cycle t+7 with
+``ren_valid`` set, for every bank and slot. An invalid slot gives
+``ren_valid`` 0 seven cycles later. The lookup is granted when it wins its bank
+among the valid lookups of its cycle, the predict enable of the core copy is set
+in cycle t+1 and the sweep has ended. It hits when it is granted and the row it
+observes is valid with the tag of its PC.
+
+For a granted hit, ``ren_value`` is the row's last value, plus the
+sign-extended stride when the class is stride, and ``ren_stride``,
+``ren_conf`` and ``ren_class`` are the row's fields. These are given whether or
+not a prediction is made. ``ren_predict`` is set for a granted hit whose class
+is last or stride and whose confidence is at least the threshold of the core
+copy in cycle t+5. In every other case ``ren_granted``, ``ren_hit``,
+``ren_predict``, ``ren_value``, ``ren_stride``, ``ren_conf`` and ``ren_class``
+are 0.
+
+The row that a granted lookup presented in cycle u observes is the row written
+by the newest training to that row that was presented in a cycle up to u and
+not dropped. Newest means the latest cycle, and within one cycle the highest
+slot. If no such training follows the last core reset, the row is invalid. A
+training presented in cycle u+1 or later is not observed by it.
+
+=================================================== ==============================================================
+Requests that meet                                  Outcome
+=================================================== ==============================================================
+valid lookups to different banks in one cycle       each is granted
+two or three valid lookups to one bank in one cycle the lowest slot is granted. Each other is answered with
+                                                    granted 0 and counted as lost.
+two slots with one PC in one cycle                  as above, since they share a bank
+lookup while the predict enable is clear            not granted and not counted as lost
+lookup registered at E2 to E256 after a core reset  not granted and not counted as lost
+lookup and queued training on one bank              the lookup reads the bank. The queue head waits.
+lookup and trainings of one row                     the row observed is as stated above
+=================================================== ==============================================================
+
+Training
+--------
+
+================= ===== ======== ====== ============================================
+Port              Dir   Width    Edge   Description
+================= ===== ======== ====== ============================================
+``wb_valid``      in    3        south  training valid
+``wb_pc``         in    3 x 48   south  load PC
+``wb_value``      in    3 x 64   south  value the load returned from memory
+``wb_pred_value`` in    3 x 64   south  ``ren_value`` of the load's lookup
+``wb_granted``    in    3        south  snapshot granted, as received
+``wb_hit``        in    3        south  snapshot hit, as received
+``wb_stride``     in    3 x 16   south  snapshot stride, as received
+``wb_conf``       in    3 x 3    south  snapshot confidence, as received
+``wb_class``      in    3 x 2    south  snapshot class, as received
+================= ===== ======== ====== ============================================
+
+A valid training presented in cycle t with ``wb_granted`` set computes its row
+as the specification's section "Training" gives, and enters its bank's queue at
+the end of cycle t+2. A training with ``wb_granted`` clear is ignored and not
+counted, except in the sweep.
+
+The head of a bank's queue is written to the macros at every edge at which the
+queue held an entry before the edge, the sweep has ended, and no granted lookup
+to that bank has its L3 at that edge (L3 is the end of cycle u+2 for a lookup
+presented in cycle u). The head leaves the queue at that edge. Trainings that
+enter a queue at an edge are taken in slot order 0, 1, 2. Each is compared with
+the queue as it stands without the departing head and with the entries placed
+by earlier slots at the same edge.
+
+=================================================== ==============================================================
+Case                                                Outcome
+=================================================== ==============================================================
+training whose row is queued                        overwrites that entry in place, counted as merged
+training whose row is not queued, an entry free     takes a new entry, counted as written
+training whose row is not queued, four entries      dropped, counted as dropped
+held
+two or three trainings to one row at one edge       the first is taken as if alone and each later one merges
+                                                    into its entry, so the highest slot's row remains. If the
+                                                    first is dropped, so are the others.
+trainings to one bank at one edge, too few free     earlier slots take the free entries, later ones are dropped,
+entries                                             except those that merge
+training to the row of the departing head           takes a new entry, since the head has left
+valid training registered at E2 to E256 after a     dropped and counted as dropped, whether granted or not
+core reset
+=================================================== ==============================================================
+
+Constant verification unit
+--------------------------
+
+=================== ===== ======== ====== ==============================================================
+Port                Dir   Width    Edge   Description
+=================== ===== ======== ====== ==============================================================
+``lsu_ld_valid``    in    3        south  load search valid
+``lsu_ld_addr``     in    3 x 46   south  physical address bits 48 to 3
+``lsu_ld_offset``   in    3 x 3    south  address bits 2 to 0
+``lsu_ld_size``     in    3 x 2    south  0 for 1 byte, 1 for 2, 2 for 4, 3 for 8 bytes
+``lsu_ld_signed``   in    3        south  1 for a sign-extending load, 0 for zero-extending
+``lsu_st_valid``    in    2        south  store invalidation valid
+``lsu_st_addr``     in    2 x 46   south  physical address bits 48 to 3
+``lsu_st_line``     in    2        south  1 to invalidate the whole 64-byte line (bits 48 to 6 compared)
+``lsu_ins_valid``   in    1        south  insert valid
+``lsu_ins_slot``    in    2        south  load slot the insert belongs to, 0 to 2 (3 is ignored)
+``lsu_ins_preg``    in    9        south  physical register of the load's value
+``lsu_ins_index``   in    11       south  table index of the load (bank and row of its PC)
+``lsu_free_valid``  in    3        south  register free valid
+``lsu_free_preg``   in    3 x 9    south  physical register being freed
+``ren_cvu_valid``   out   3        north  result of the load search presented three cycles earlier
+``ren_cvu_hit``     out   3        north  the load hit
+``ren_cvu_preg``    out   3 x 9    north  hit entry's register, else 0
+``ren_cvu_index``   out   3 x 11   north  hit entry's table index, else 0
+=================== ===== ======== ====== ==============================================================
+
+A load search presented in cycle n is answered in cycle n+3, and an invalid
+load slot gives ``ren_cvu_valid`` 0 in that cycle. Every search,
+invalidation, free and insert presented in cycle n acts on the entries as they
+stand at the start of cycle n+1, and all their effects are in place for the
+searches presented in cycle n+1. The key of a load is its address, offset, size
+and signed bit. A load crosses its word when offset plus size in bytes exceeds
+8.
+
+A load hits when an entry holds its key, no store slot or free of the same cycle
+clears that entry, the load does not cross its word, and the CVU enable of the
+core copy is set in cycle n+1. The register and index returned are those the
+entry held before any insert of the same cycle. A store slot clears every valid
+entry of its word, or of its line when ``lsu_st_line`` is set. A free clears
+every valid entry that names its register.
+
+An insert is taken only when ``lsu_ins_slot`` is 0 to 2 and that slot's
+``lsu_ld_valid`` is set in the same cycle. It uses that load's key. It is
+dropped when the CVU enable is clear, when the load crosses its word, when a
+store slot of the same cycle covers its word (directly or by line), or when a
+free of the same cycle names ``lsu_ins_preg``. Otherwise it is written, and its
+entry is chosen in this order: the entry its load hit, the lowest entry that was
+invalid before the cycle's clears, the entry at the round-robin pointer. The
+pointer advances by one, modulo ``CVU_ENTRIES``, only when its entry is used.
+The pointer resets to 0 and every entry to invalid.
+
+================================================================ ===========================================================
+Requests that meet (one cycle unless stated)                     Outcome
+================================================================ ===========================================================
+store presented in cycle n, load of that word in cycle n+1       the load misses
+or later
+store and load of one word                                       the load misses
+two store slots clearing one entry                               the entry is cleared once
+store to a word and load of another word in its line, line flag  the load misses
+set
+store to a word, load of another word of the line, line flag     the load's outcome is unchanged
+clear
+loads of one word with different offset, size or sign            separate keys. Each hits only its own entry. A store to
+                                                                 the word clears all of them.
+two loads with one key                                           both get the same result
+load that crosses its word                                       misses, and its insert is dropped
+insert whose load hit entry e                                    e takes the new register and index in place
+insert whose load missed, an entry invalid before the clears     the lowest such entry is written
+insert whose load missed, every entry valid before the clears    the pointer's entry is written and the pointer advances
+insert replacing an entry that another load hits                 that load returns the old register and index
+insert whose load hits, in place                                 the load returns the old register and index
+insert and a load of its key in another slot, key not held       the other load misses
+insert replacing an entry that a store or free clears            the insert is written
+insert and a store covering its word or line                     the insert is dropped
+insert and a free naming its register                            the insert is dropped
+insert whose load matches an entry that a free clears            the load misses, the insert is placed as for a miss, and
+                                                                 the old entry is cleared
+insert in cycle n, load of its key in cycle n+1                  the load hits
+insert in cycle n, store of its word in cycle n+1                the entry is cleared, loads from cycle n+1 on miss
+free presented in cycle n, load of an entry naming it            misses when presented in cycle n or later. Loads presented
+                                                                 up to cycle n-1 may still hit, answered up to cycle n+2.
+CVU enable clear in the search cycle n+1                         every entry is invalidated, searches miss, inserts drop
+insert with ``lsu_ins_slot`` 3 or its load slot not valid        ignored and not counted
+================================================================ ===========================================================
+
+Core obligations
+----------------
+
+The CVU relies on the core for the following rules. The block does not check
+them.
+
+1. A load's search, and its insert if any, are presented no later than the
+   cycle in which the load reads the data cache.
+2. A store's invalidation is presented in the cycle in which the store writes
+   the data cache, not at address generation. A store that covers two words is
+   presented as two invalidations in that cycle, one in each store slot. A
+   store that covers more words is presented as a line invalidation of each
+   line it touches.
+3. The core ignores a CVU hit for a load while an older store to the same word
+   waits in its store queue.
+4. A hit vouches for the contents of the named register, not for the table row.
+   Before a physical register can be reallocated, the core presents a free for
+   it. After presenting the free in cycle n it does not reallocate the register
+   before cycle n+3, and it ignores any hit naming that register in cycles up
+   to n+2.
+5. Whenever the core loses a cache line, by a snoop or an eviction, it presents
+   a line invalidation for it before it acknowledges the snoop.
+6. The core returns ``ren_value`` unchanged as ``wb_pred_value``, with the
+   snapshot fields, for every granted lookup, whether or not a prediction was
+   made.
+
+APB
+---
+
+================ ===== ====== ====== =============================================
+Port             Dir   Width  Edge   Description
+================ ===== ====== ====== =============================================
+``apb_psel``     in    1      west   APB3 select
+``apb_penable``  in    1      west   APB3 enable
+``apb_pwrite``   in    1      west   APB3 write
+``apb_paddr``    in    8      west   byte address, bits [1:0] ignored
+``apb_pwdata``   in    32     west   write data
+``apb_prdata``   out   32     west   read data, 0 unless a read completes in this cycle
+``apb_pready``   out   1      west   1 only in the access cycle that completes
+``apb_pslverr``  out   1      west   0 unless a transfer completes with an error
+================ ===== ====== ====== =============================================
+
+A transfer is taken at its setup edge, the first ``pclk`` edge at which
+``apb_psel`` is 1 for it. The outputs come from ``pclk`` registers, because the
+APB input and output budgets each take half the period. A transfer without wait
+states therefore completes at the end of its first access cycle. A transfer
+with wait states completes within 16 ``pclk`` cycles of its setup edge while
+``clk`` runs. An access phase whose setup edge fell in the APB reset is taken at
+its first edge after the reset, which then serves as its setup edge, so it
+completes one cycle later at the earliest.
+
+============================ ========================================= ==========================================
+Address                      Read                                      Write
+============================ ========================================= ==========================================
+0x00 CTRL                    no wait. [0] predict enable, [1] CVU      waits until the core copy holds the word,
+                             enable, other bits 0                      no wait in core reset. Bits above [1] are
+                                                                       ignored.
+0x04 THRESHOLD               no wait. [2:0] threshold, other bits 0    as CTRL. Bits above [2] are ignored.
+0x10 + 4k, k = 0 to 9        waits for a fresh snapshot and returns    no wait, no effect, ``apb_pslverr`` 1
+COUNTER k                    it. In core reset no wait, ``apb_prdata``
+                             0, ``apb_pslverr`` 1.
+any other address            no wait, ``apb_prdata`` 0,                no wait, no effect, ``apb_pslverr`` 1
+                             ``apb_pslverr`` 1
+============================ ========================================= ==========================================
+
+CTRL resets to 0 and THRESHOLD to 2, both by ``presetn``. The counters reset
+to 0 by ``rst_n`` only, count modulo 2^32, and are not affected by ``presetn``.
+Each counts one event at the edge given below, and takes it into account no
+later than four ``clk`` edges after that edge.
+
+=== =================== ============================================================== ==============
+k   Counter             Event                                                          Edge
+=== =================== ============================================================== ==============
+0   lookups             each valid lookup slot, granted or not                         L1
+1   predictions         each result with ``ren_predict`` set                           L7
+2   lookups lost        each valid lookup that lost its bank to a lower-numbered slot, L2
+                        while the predict enable was set and the sweep had ended
+3   training written    each training that took a new queue entry                      T3
+4   training merged     each training that overwrote a queued entry                    T3
+5   training dropped    each training dropped by a full queue (T3) or by the sweep     T3 or T2
+                        (T2)
+6   CVU load searches   each valid load search                                         C1
+7   CVU hits            each result with ``ren_cvu_hit`` set                           C2
+8   CVU invalidations   each valid store slot                                          C1
+9   CVU inserts         each insert written                                            C2
+=== =================== ============================================================== ==============
+
+Ln, Tn and Cn are the n-th ``clk`` edges after the request was presented, with
+L1, T1 and C1 at the end of the presenting cycle. A counter read returns a
+snapshot taken at a ``clk`` edge between its setup edge and its completion. Its
+value is at least the count of events whose edges lie four or more ``clk``
+cycles before the setup edge, and at most the count of events whose edges come
+before the completion. When no event occurs from four ``clk`` cycles before the
+setup edge until the completion, the value is exact.
+
+Control word
+~~~~~~~~~~~~
+
+The core copy changes at one ``clk`` edge per change, all five bits together.
+A write to CTRL or THRESHOLD completes only after the core copy holds the
+written word, or a word written after it. The core copy takes the new word at
+an edge after the write's setup edge and before its completion. Reads of CTRL
+and THRESHOLD return the APB registers, which hold the written value once the
+write completes.
+
+============================================================== ==================================================
+Change in mid-traffic                                          Deterministic
+============================================================== ==================================================
+lookups presented after the write completes                    use the new predict enable and threshold, until
+                                                               the next change
+searches and inserts presented after the write completes       use the new CVU enable, until the next change
+a CVU enable write of 0 that completes                         every entry has been invalidated
+enable written 0 and then 1, back to back                      both reach the core, so the CVU is flushed
+============================================================== ==================================================
+
+Between the setup edge and the completion of a write, the edge at which the
+core copy changes is free. Each lookup, search and insert then sees either the
+old or the new word, and once one has seen the new word no later one sees the
+old. A lookup takes its enable in cycle t+1 and its threshold in cycle t+5, so
+it may take the enable of one word and the threshold of the next.
+
+Resets
+------
+
+Each reset acts on its own domain alone. No port takes a request while the
+logic behind it is in reset.
+
+Let E0 be the first ``clk`` edge at which ``rst_n`` is sampled high. Every core
+flop is reset at each edge up to and including E1, and E2 is the first edge at
+which a core input is registered. P0, P1 and P2 are the same edges on ``pclk``
+after ``presetn``. The sweep writes metadata row k at edge E(2+k), rows 0 to
+255 at E2 to E257.
+
+============= ======================= ============ ============== ==============================================
+Port          After                   Last refused First accepted First results
+============= ======================= ============ ============== ==============================================
+``disp_``     ``rst_n``               E1           E2             ``ren_valid`` in the cycle after E8. Lookups
+                                                                  registered at E2 to E256 are not granted. The
+                                                                  lookup registered at E257 is the first that can
+                                                                  be granted.
+``wb_``       ``rst_n``               E1           E2             trainings registered at E2 to E256 are dropped
+                                                                  and counted. Those registered at E257 or later
+                                                                  are processed.
+``lsu_``      ``rst_n``               E1           E2             ``ren_cvu_valid`` in the cycle after E4.
+``apb_``      ``presetn``             P1           P2             first completion at P3
+============= ======================= ============ ============== ==============================================
+
+``rst_n`` alone
+~~~~~~~~~~~~~~~
+
+At the first ``clk`` edge at which ``rst_n`` is low, every core flop is reset.
+From that edge all ``ren_`` and ``ren_cvu_`` outputs are 0 until the first
+results after E2. Lookups, trainings, searches and frees in flight are lost, and
+so are the queues, the CVU entries and the counters. The core copy becomes
+predict and CVU disabled with threshold 2. The request and acknowledge loop
+restarts and the core copy holds the APB registers' word again before E257,
+provided ``presetn`` is high and no control write is in progress. Inserts
+registered before E257 are therefore written or dropped depending on when the
+word arrives. From E257 on every outcome is deterministic.
+
+The APB side keeps running. CTRL and THRESHOLD keep their values. While the
+APB side sees the core in reset, a write to CTRL or THRESHOLD completes without
+wait states and reaches the core after the reset, and a counter read completes
+without wait states with ``apb_pslverr`` 1 and ``apb_prdata`` 0. The APB side
+sees the core reset through a synchroniser, from two or three ``pclk`` edges
+after ``rst_n`` falls until two or three ``pclk`` edges after E1. A transfer
+whose setup edge or wait falls within three ``pclk`` cycles of either change
+may be answered either way. A waiting transfer that the core reset overtakes
+completes as in reset.
+
+``presetn`` alone
+~~~~~~~~~~~~~~~~~
+
+At the first ``pclk`` edge at which ``presetn`` is low, the APB registers take
+their reset values, any transfer in progress is abandoned and the APB outputs
+become 0. No transfer is taken up to and including P1. The core domain keeps
+running with its current core copy, and the counters keep counting. The loop
+restarts after P1 and carries the disabled word with threshold 2 to the core no
+later than 16 ``pclk`` cycles after P2. The edge at which it arrives is free
+within that window.
+
+The core ports are not refused during or after ``presetn``, and the APB port is
+not refused during or after ``rst_n``. Both resets together act as each alone.
+
+Scan
+----
+
+``scan_en`` must be 0 in functional use. While it is 1, every flop except the
+flops of the reset synchronisers shifts along its chain at each rising edge of
+its clock, every clock gate is open, and the macros may be clocked with
+arbitrary inputs. The functional outputs are not defined during shift, and the
+state of the flops and macros is not defined after it. Both resets must be
+applied before functional use is resumed. Shift does not depend on the levels of
+``rst_n`` and ``presetn``.
+
+``scan_out`` carries no functional meaning, and in the RTL it is held at 0 and
+``scan_in`` is not read. After scan insertion, ``scan_in[k]`` feeds chain k and
+``scan_out[k]`` is its last flop. Chains 0 to 7 are on ``clk`` and chain 8 on
+``pclk``. Shift runs with both clocks at 10 ns.

@@ -1,0 +1,570 @@
+Denpasar-LVP specification
+==========================
+
+Denpasar-LVP is the load value predictor and constant verification unit (CVU)
+of one server core. Each of the 64 cores of the processor holds one copy. The
+block is one flat level, ``lvp``, built in ASAP7 for a 900 MHz core clock, with
+16 SRAM macros and about 50,000 placed cells.
+
+Every interface is a valid-qualified pipeline without back-pressure, so the
+block does not stall the core. Predictions are advisory. A request that cannot be
+served is answered with no prediction or dropped, and the event is counted.
+
+The predictor follows "On Augmenting Trace Cache for High-Bandwidth Value
+Prediction" (Lee and Yew). From its section "Proposed Scheme" it takes the
+update at writeback and the per-table queues that drop requests when full. From
+its section "A Hybrid Value Predictor with Dynamic Classification" it takes the
+last, stride and unknown classes, chosen from successive strides, with a
+saturating confidence and a threshold. The trace-cache value buffer of that
+paper is not part of this block, and neither is its two-level predictor.
+
+The ports, registers and every ordering rule seen at them are given in the
+Denpasar-LVP interface specification. This document gives the design behind
+them and its sizes.
+
+Units
+-----
+
+======================================== =============================================================
+Unit                                     Function
+======================================== =============================================================
+``lvp_lookup``                           dispatch input registers, bank decode, priority among lookups
+``lvp_bank`` (eight copies)              request select, training queue with forwarding, macros, read capture
+``lvp_return``                           bank select, tag compare, stride add, threshold, output registers
+``lvp_train``                            writeback input registers, row update, routing to the bank queues
+``lvp_cvu``                              CVU entries, load searches, invalidations, frees and inserts
+``lvp_apb``                              APB3 slave and registers
+``lvp_ctrl_sync``                        request and acknowledge loop between ``pclk`` and ``clk``
+``lvp_counters``                         event counters
+``lvp_init``                             metadata sweep after a core reset
+``lvp_sram_value``, ``lvp_sram_meta``    macro wrappers
+``lvp_clock_gate``, ``lvp_sync``,        clock gate and synchroniser wrappers
+``lvp_reset_sync``
+======================================== =============================================================
+
+The wrappers are the only modules that name kit cells or macros. The parameter
+``CVU_ENTRIES`` sets the number of CVU entries. It is 32 by default and may be
+set from 16 to 48. It is fixed once, after the first synthesis, at the value that
+brings the placed cell count nearest to 50,000.
+
+Value table
+-----------
+
+The table has 2,048 direct-mapped entries in eight banks of 256 rows. Each bank
+holds one ``fakeram_256x64`` for the last value and one ``fakeram7_256x34`` for
+the metadata. Both are single-port macros. The PC fields are fixed as follows.
+
+=============== ====== ================================================================
+Field           Bits   Definition
+=============== ====== ================================================================
+bank            3      ``pc[2:0] ^ pc[5:3]``
+row             8      ``pc[10:3]``
+table index     11     ``{bank, row}``
+tag             12     ``pc[22:11] ^ pc[34:23] ^ pc[46:35] ^ {11'b0, pc[47]}``
+=============== ====== ================================================================
+
+The bank hash spreads both byte-aligned and 4-byte-aligned streams of load PCs
+over all eight banks. Bank and row together are a one-to-one function of
+``pc[10:0]``, so two PCs share an entry when their low 11 bits are
+equal, and the tag tells them apart.
+
+A metadata row holds 34 bits.
+
+========= ============ ==================================================
+Bits      Field        Encoding
+========= ============ ==================================================
+[33]      valid        1 when the row has been written by training
+[32:21]   tag          tag of the PC that wrote the row
+[20:5]    stride       signed 16-bit stride
+[4:2]     confidence   unsigned, 0 to 7, saturating
+[1:0]     class        0 unknown, 1 last, 2 stride, 3 reserved
+========= ============ ==================================================
+
+Class 3 is never written and is treated as unknown wherever it is read. The
+value row holds the last value, 64 bits.
+
+The macros cannot be reset and start with random contents. After a core reset
+``lvp_init`` writes every metadata row of all eight banks with zero, which
+clears the valid bit, one row per cycle in all banks at once. The value rows
+are not cleared, because a row with the valid bit clear is never used.
+
+Lookup
+------
+
+A lookup presented in cycle t is registered at edge L1, the end of cycle t. Edge
+Ln is the n-th rising edge of ``clk`` counted that way. The result leaves the
+block in cycle t+7 for every bank and slot.
+
+====== ======================= ================ ===============================================================
+Edge   Register                Place            Work in the following cycle
+====== ======================= ================ ===============================================================
+L1     dispatch input          north centre     tag hash, bank decode, priority, transport to the banks
+L2     bank request            bank channel     choice of lookup or queue head, macro inputs, queue row compare
+L3     macro clock             macros           macro access, selection of the queued row for forwarding
+L4     read capture (98 bits)  bank channel     transport toward the centre, pre-selection per slot and side
+L5     return                  centre           final select, tag compare, 64-bit stride add, threshold
+L6     prediction              north centre     transport to the edge
+L7     output                  north edge       drives the ``ren_`` ports
+====== ======================= ================ ===============================================================
+
+Lookups to one bank in one cycle are served in slot order. Slot 0 wins over
+slot 1, and slot 1 over slot 2. A lookup is granted when it wins its bank, the
+predict enable is set and the sweep is not running, all in the cycle after L1. A
+granted lookup holds its bank's macros at L3. A lookup that is not granted is
+still answered, with no prediction.
+
+The row a granted lookup sees is the newest entry for that row in the bank's
+training queue as the queue stands after edge L3, or else the macro data read at
+L3. The lookup hits when the row is valid and its tag equals the lookup's tag.
+For a granted hit the value returned is the last value, plus the sign-extended
+stride when the class is stride. It is returned for every class, whether or not
+a prediction is made, because training derives the stored value from it. A
+prediction is made for a granted hit whose class is last or stride and whose
+confidence is at least the threshold in effect in the cycle after L5.
+
+Each result carries a snapshot that the core returns with the training of the
+same load.
+
+=========== ====== ==========================================================
+Field       Bits   Content
+=========== ====== ==========================================================
+granted     1      the lookup won its bank while enabled and not sweeping
+hit         1      granted and the row was valid with an equal tag
+stride      16     the row's stride, for a granted hit, else 0
+confidence  3      the row's confidence, for a granted hit, else 0
+class       2      the row's class, for a granted hit, else 0
+=========== ====== ==========================================================
+
+Training
+--------
+
+Three results a cycle arrive from writeback, each with its PC, the loaded value,
+the value the load received from the lookup and the snapshot. A training
+presented in cycle t is registered at T1 (end of t). The new row and its bank
+are registered at T2 (end of t+1), and the row enters its bank's queue at T3
+(end of t+2). The new row is computed from the training alone, so the table is
+only written and is not read for an update.
+
+A training whose snapshot is not granted carries no information and is ignored.
+A granted training without a hit allocates the row. A granted hit updates it.
+The classification follows the dynamic classification of the reference with one
+value and one stride per row, as in its section "A Hybrid Value Predictor with
+Dynamic Classification". A stride that does not repeat lowers the confidence,
+in place of moving the load to a two-level predictor.
+
+The update uses the snapshot fields as carried (``wb_conf``, ``wb_class``,
+``wb_stride``) and the value carried (``wb_pred_value``).
+
+1. The stored last value is recovered as ``last = wb_pred_value - s``, where
+   ``s`` is the sign-extended ``wb_stride`` when ``wb_class`` is stride and 0
+   otherwise.
+2. The new stride is ``d = wb_value - last``, modulo 2^64. It fits when it lies
+   in the signed 16-bit range. The stride is the same when it fits and
+   ``d[15:0]`` equals ``wb_stride``.
+3. The row is written as in the table below, always with value ``wb_value``,
+   valid 1 and the tag of ``wb_pc``.
+
+================ ================================= ======================= ==================================================
+Case             Confidence                        Stride                  Class
+================ ================================= ======================= ==================================================
+new row          0                                 0                       unknown
+same stride      ``min(wb_conf + 1, 7)``           ``wb_stride``           last when ``wb_stride`` is 0, else stride
+other stride     ``max(wb_conf - 1, 0)``           ``d[15:0]`` if it fits, unknown when the new confidence is 0,
+                                                   else 0                  else ``wb_class``
+================ ================================= ======================= ==================================================
+
+A load that always returns one value is therefore classed last at its second
+result and reaches confidence 2 at its third. A load with a constant non-zero
+stride is classed stride at its third result and reaches confidence 2 at its
+fourth. With the default threshold of 2, taken from the reference's section
+"Last Value Predictor", their lookups predict from then on. The
+difference ``wb_value - wb_pred_value + s`` can be formed as one three-operand
+sum, which keeps the update within one cycle.
+
+Each bank has a training queue of four entries. An entry is a complete row: row
+address, value and metadata. The queue is a write buffer. A training whose row
+is already queued overwrites that entry in place (merged). Otherwise it takes a
+free entry (written), and when none is free it is dropped. Up to three trainings
+can enter one queue at one edge, in slot order, so the later slot wins on one
+row. A row is held by at most one entry.
+
+At every edge a bank's macros do one of four things: a sweep write, a lookup
+read, a write of the queue head, or nothing. The head is written only at an edge
+before which no lookup holds the bank, so lookups always win. A bank that is
+looked up every cycle does not drain. Forwarding from the queue keeps such a bank
+predicting from current rows. A loop that uses at most four rows of a busy bank
+keeps each of them queued, merged at every training, and drops nothing. A bank's macro clock is gated off at every edge at
+which its macros do nothing.
+
+Constant verification unit
+--------------------------
+
+The CVU holds loads that the core treats as constant. Each entry names the
+physical register that holds the loaded value. A hit tells the core that the
+register still holds what memory would return to the load, so the load's value
+can be verified without a cache access.
+
+========= ====== ======================================================
+Field     Bits   Content
+========= ====== ======================================================
+valid     1
+address   46     physical address bits 48 to 3, the aligned 8-byte word
+offset    3      address bits 2 to 0
+size      2      0 for 1 byte, 1 for 2, 2 for 4, 3 for 8 bytes
+signed    1      1 for a sign-extending load
+preg      9      physical register holding the loaded value
+index     11     table index of the load
+========= ====== ======================================================
+
+The load inputs, store invalidations, frees and the insert are registered at
+the south edge at C1, the end of the presenting cycle n. In cycle n+1 every
+search is compared with every entry. At C2, the end of n+1, the valid bits, the
+written entry and the load results are registered. Output registers at the north
+edge (C3, end of n+2) return the load result in cycle n+3.
+
+A load hits an entry whose address, offset, size and signed fields all equal
+its own, unless a store invalidation or a free of the same cycle clears that
+entry or the CVU is disabled. A load that crosses its word (offset plus size
+greater than 8 bytes) never hits. The register and index returned are those the
+entry held during the search. A store invalidation clears every entry of its
+word, whatever the offset and size, or every entry of its 64-byte line when its
+line flag is set. A free clears every entry that names the freed register. A
+load presented in the same cycle as a store to its word, or later, therefore
+misses.
+
+An insert belongs to one of the three load searches of its cycle and takes that
+load's address, offset, size and signed fields. It is dropped when the CVU is
+disabled, when the load crosses its word, when a store of the same cycle covers
+the new entry, or when a free of the same cycle names its register. Otherwise it
+is written to the entry that its load hit, or else to the lowest entry that was
+invalid before the cycle's clears, or else to the entry at the round-robin
+pointer, which then advances. The write wins over a clear of the old contents of
+the same entry. No key is ever held by two entries. While the CVU enable is
+clear, every entry is invalidated in each cycle, searches miss and inserts are
+dropped. The complete list of cases is given in the interface specification,
+section "Constant verification unit".
+
+Control and counters
+--------------------
+
+An APB3 slave on ``pclk`` (100 MHz, asynchronous to ``clk``) holds the
+registers. Addresses are byte addresses, and bits [1:0] are ignored.
+
+========================= =========== ====== ====================================== ===================
+Address                   Register    Access Fields                                 Reset
+========================= =========== ====== ====================================== ===================
+0x00                      CTRL        RW     [0] predict enable, [1] CVU enable     0, by ``presetn``
+0x04                      THRESHOLD   RW     [2:0] confidence threshold             2, by ``presetn``
+0x10 + 4k, k = 0 to 9     COUNTER k   RO     [31:0] event count, wrapping           0, by ``rst_n``
+========================= =========== ====== ====================================== ===================
+
+=== ========================= ==========================================================
+k   Counter                   Event
+=== ========================= ==========================================================
+0   lookups                   a valid lookup registered at L1
+1   predictions               a result with a prediction made
+2   lookups lost              a lookup that lost its bank to a lower-numbered slot while enabled
+3   training written          a training that took a free queue entry
+4   training merged           a training that overwrote a queued entry
+5   training dropped          a training dropped because its queue was full or the sweep ran
+6   CVU load searches         a valid load search
+7   CVU hits                  a load result with a hit
+8   CVU invalidations         a valid store slot
+9   CVU inserts               an insert written to an entry
+=== ========================= ==========================================================
+
+The counters live in the core domain. The control word (threshold, CVU enable,
+predict enable) crosses to ``clk`` by a free-running four-phase request and
+acknowledge loop with two-flop synchronisers. At each round trip the ``pclk``
+side loads a held copy of the newest word and raises the request. The ``clk``
+side, on the synchronised request, takes the word into its core copy, takes a
+snapshot of all ten counters and raises the acknowledge. The ``pclk`` side then
+takes the snapshot and drops the request, and the ``clk`` side drops the
+acknowledge. The data is stable while the request or acknowledge that carries it
+is up.
+
+A write to CTRL or THRESHOLD completes only after a round trip launched after
+the write has delivered the word to the core. Two writes in quick succession
+therefore both reach the core, and a short disable of the CVU always flushes it.
+A counter read waits for a snapshot from a round trip launched after the read
+began. Register reads complete without waiting. The loop restarts by itself
+after either reset.
+
+Resets and initialisation
+-------------------------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both assert
+asynchronously and are released through ``lvp_reset_sync``, two flops per
+domain. These are the only flops with an asynchronous reset. Every other flop
+resets synchronously from the synchronised reset, so that every flop can become
+an ASAP7 scan flop, which has no reset pin.
+
+Let E0 be the first ``clk`` edge at which ``rst_n`` is sampled high. Every core
+flop is held in reset up to and including E1, and E2 is the first edge at which
+a core input is registered. The ``pclk`` side is numbered P0, P1 and P2 in the
+same way. P2 is the first edge at which an APB transfer is taken, and the first
+transfer completes at P3 at the earliest.
+
+============ ======= ==========================================================================
+Reset        Clock   Effect when asserted alone
+============ ======= ==========================================================================
+``rst_n``    clk     clears pipelines, queues, CVU, counters and the core copy of the control
+                     word (disabled, threshold 2), then runs the sweep. The loop delivers the
+                     APB word again before the sweep ends.
+``presetn``  pclk    returns CTRL and THRESHOLD to their reset values. The loop then carries
+                     the disabled word to the core. The core domain runs on.
+============ ======= ==========================================================================
+
+The sweep writes metadata row k at edge E(2+k), so rows 0 to 255 are written at
+E2 to E257. Lookups registered at E2 to E256 are not granted, and trainings
+registered at E2 to E256 are dropped and counted. The lookup registered at E257
+is the first that can be granted. The CVU and APB do not wait for the sweep.
+
+Clocks and modes
+----------------
+
+========= ========= =========== =======================================
+Clock     Period    Mode        Use
+========= ========= =========== =======================================
+``clk``   1.111 ns  ``func``    core clock, 900 MHz
+``clk``   10 ns     ``shift``   scan shift, 100 MHz
+``pclk``  10 ns     both        APB clock, asynchronous to ``clk``
+========= ========= =========== =======================================
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps in every mode. Setup is
+signed off at SS (0.63 V, 100 C), and hold at SS and FF, with 5% on-chip
+variation on cells and nets, early and late. Crossings between ``clk`` and
+``pclk`` have a maximum delay of one core period (1.111 ns) and no hold check.
+The data they carry is held stable for at least two edges of the receiving
+clock before it is used, so one core period leaves it settled in time.
+
+Timing budgets
+--------------
+
+A register-to-register path in ``func`` at SS has the following budget.
+
+=========================================================== ===========
+Item                                                        ps
+=========================================================== ===========
+period                                                      1,111
+setup uncertainty                                           -33
+setup of the capturing scan flop (SDFHx1, LVT, SS)          about -30
+5% of the uncommon clock latency, up to 150 ps each side    -15
+left for the launch path, which carries the 5% late derate  1,033
+nominal launch path, 1,033 / 1.05                           984
+clock to output of the launching flop (SDFHx1, LVT, SS)     about -90
+logic and wire per cycle                                    about 894
+=========================================================== ===========
+
+The slow Liberty tables give about 35 ps for a loaded gate (LVT, 20 to 40 ps
+input slew, 3 to 6 fF). The platform's extraction settings give about 19 ohm
+and 0.17 fF per micron on M5 to M7, so a wire repeated every 100 um costs about
+45 ps per 100 um. A cycle therefore holds about 25 gate stages. The estimates
+below include the clock to output of the launching flop, or the macro access,
+and are held against the 984 ps nominal launch path.
+
+======= ============================================================== ======== ==========
+Cycle   Work                                                           Wire um  Estimate ps
+======= ============================================================== ======== ==========
+L1      tag hash, bank decode, slot priority, fan-out to eight banks   215      430
+L2      lookup or queue head, queue row compare, macro inputs          15       200
+L3      macro access (240), forwarding select of the queued row        15       350
+L4      transport from the bank tiles, pre-selection per slot, side    150      300
+L5      side select, tag compare, 64-bit stride add, threshold         75       475
+L6      transport to the north edge                                    20       100
+T1      three-operand 64-bit sum, fit and stride compare, confidence,  30       630
+        class, tag hash
+T2      transport to the banks, row compare, merge or append           215      540
+        in slot order
+T3      queue head to the macro inputs, as L2                          15       200
+C1      broadcast to every entry, key compares, clears, hits,          60       645
+        insert target, valid and clock-gate enables
+C2      transport of the results to the north edge                     150      160
+======= ============================================================== ======== ==========
+
+The heaviest cycles are C1 (a 52-bit key compare of five searches over every
+entry, with a fanout of 32), T1 and L5. Each keeps more than 300 ps of margin
+in this estimate. The L2 and T3 paths end at the macro inputs, whose setup
+replaces that of a flop.
+
+The macros have only a typical view, so sign-off derates them by 10%. Their
+218 ps access is budgeted as 240 ps, and their inputs need 50 ps of setup and
+of hold, 55 ps each after the derate. The bank channel therefore keeps room for
+hold buffers on the 118 macro inputs of each bank, and the macro clock pins are
+balanced to arrive no later than the bank registers, which helps hold at the
+macro inputs and the L3 read path.
+
+Port budgets count from the mean clock arrival at the registers. Every input
+goes straight into a register and every output comes straight from one.
+
+========= ============ ========= ===================================== ===========
+Ports     Delay        Left      Spent on                              Estimate
+========= ============ ========= ===================================== ===========
+``disp_`` 445 ps in    633 ps    driver, pin wire, setup               50 ps
+``wb_``   555 ps in    523 ps    driver, pin wire, setup               50 ps
+``lsu_``  600 ps in    478 ps    driver, pin wire, setup               50 ps
+``ren_``  500 ps out   578 ps    clock to output, pin wire, 5 fF load  110 ps
+``apb_``  5 ns in/out  4,967 ps  one register and its pin wire         110 ps
+========= ============ ========= ===================================== ===========
+
+The left column is the period less the delay and the setup uncertainty, for
+example 1,111 - 600 - 33 = 478 ps. The APB inputs and outputs each take half of
+the ``pclk`` period, so a path from an APB input straight to an APB output
+would have no time at all. The APB outputs are therefore driven by ``pclk``
+registers. The external driver is a ``BUFx4_ASAP7_75t_R`` and every output
+carries 5 fF. Port registers are placed within a few microns of their pins,
+and their clock arrival is kept close to the mean, which sign-off checks.
+
+In ``shift`` the clocks run at 10 ns. Shift paths are flop to flop with little
+logic, so hold is the concern, and it is repaired with ``scan_en`` left free in
+the constraints that the flow repairs with. Only the sign-off modes hold
+``scan_en`` by case analysis, at 0 in ``func`` and 1 in ``shift``.
+
+Size and floorplan
+------------------
+
+The flop count follows from the widths above.
+
+=================================== ==================================================== =======
+Group                               Count                                                Flops
+=================================== ==================================================== =======
+training queues                     8 banks x 4 entries x 106 bits                       3,392
+CVU entries                         32 entries x 73 bits                                 2,336
+lookup pipeline                     L1, L2, L4 (8 x 98), L5 (3 slots x 2 sides x 98),    2,350
+                                    L6, L7 and the tags carried to L5
+training pipeline                   T1 (3 x 200), T2 (3 x 109)                           927
+CVU pipeline                        C1 (308), C2 and C3 (2 x 66)                         440
+counters and control                ten counters, two snapshots, control word, APB       1,060
+total                                                                                    10,500
+=================================== ==================================================== =======
+
+With about 40,000 other cells, the block holds about 50,500 cells. At
+0.3645 um2 for an SDFHx1 scan flop and an assumed average of 0.09 um2 for other
+cells, the cells take about 7,400 um2. The macros take 8 x (16.72 x 42 + 8.93 x
+42) = 8,620 um2. At 53% utilisation the core holds 30,300 um2, which as a 1.4:1
+rectangle is about 205 x 147 um. This is the first estimate. The outline is
+fixed from the routed area at RTL freeze. Each CVU entry costs 73 flops and
+about 450 other cells for its five compares and its update, so each step of 16
+entries moves the count by about 8,000 cells.
+
+======= ============================================ ============== ==============
+Edge    Ports                                        Pins           Layers
+======= ============================================ ============== ==============
+north   ``disp_`` (147 in), ``ren_`` (333 out)        480            M5, M7
+south   ``wb_`` (600), ``lsu_`` (308), all in         908            M5, M7
+west    clocks and resets (4), scan (19), APB (77)    100            M4, M6
+======= ============================================ ============== ==============
+
+On the south edge, 908 pins between the bank columns (about 85 um) need an
+average pitch of 0.094 um. Every second track of M5 (0.096 um) and M7
+(0.128 um) gives about 1,550 places there.
+
+The monitor keep-out is a 24 x 24 um hard blockage for cells, wires and power.
+Its centre lies two thirds of the core width from the west edge and its top
+edge on the horizontal midline. Each bank is a tile 38 um wide and 42 um tall.
+The value macro (16.72 x 42 um, mirrored MY, pins east) and the metadata macro
+(8.93 x 42 um, R0, pins west) face a 12 um channel that holds the bank
+registers, the training queue and the hold buffers. Tiles in one column are
+about 6 um apart, on the row grid, because macros stacked at their 42 um height
+would bring one macro's M4 VDD stripe within 48 nm of the next one's VSS stripe,
+against a 72 nm spacing rule. The keep-out leaves room for one column of tiles
+east of it, so the tiles are split five to three. Macros are placed R0 or MY
+only.
+
+========================== =========================================================== ========================
+Place                      Contents                                                    First estimate (x, y um)
+========================== =========================================================== ========================
+west outer column          bank 0 at the top, bank 1 at the bottom                     0 to 38
+window between them        clock, reset, APB and scan pins, APB logic                  0 to 38, 42 to 105
+west inner column          banks 2, 3 and 4, top to bottom                             44 to 82
+centre, west of keep-out   crossbar, L5 return registers                               82 to 124
+keep-out                   process and thermal monitor                                 124.7 to 148.7, 49.5 to 73.5
+east column                banks 5, 6 and 7, top to bottom                             167 to 205
+north centre               ``disp_`` and ``ren_`` pins, L1, L6, L7 and C3 registers    82 to 167, top edge
+south centre               ``wb_`` and ``lsu_`` pins, training, CVU                    82 to 167, bottom edge
+========================== =========================================================== ========================
+
+Returns from the east tiles pass north or south of the keep-out. Bank 5 and 6
+return north of it and bank 7 south. Signals use M1 to M7, and macros block M1
+to M4, so wires cross them on M5 to M7.
+
+Power grid and IR drop
+----------------------
+
+Standard-cell rails are on M1 and M2. The mesh is on M8 and M9 only, joined to
+the rails by via stacks, and each macro's M4 supply pins are joined by short M5
+straps inside its outline. The core grid above the block is modelled as feed
+points on M9 at the bump pitch given in the integration notes. The IR-drop
+limit of 3% per rail is this block's share, measured from those feed points.
+The core's own grid above them has a share of its own.
+
+The limit is 21 mV on VDD and 21 mV on VSS, at the typical 0.7 V that sign-off
+uses. The requirements estimate 1.5 mW per value macro and 0.9 mW per metadata
+macro. The macros' Liberty views give about 2.5 mW each at 900 MHz (clock pin
+energy and leakage), and sign-off takes that figure, so the grid is sized for
+it. The 16 macros then draw about 40 mW, 57 mA at 0.7 V. Each bank tile draws
+about 5 mW (7.1 mA) on 1,600 um2, the densest load of the block. The
+standard-cell power comes from the activity of the workload run and is added at
+the first power report.
+
+The drop is shared out as 7 mV in the M8 and M9 mesh, 7 mV in the via stacks
+and 7 mV in the straps, macro pins and rails. A single-cut stack from M8 to an
+M4 macro pin has about 40 ohm in the platform's extraction settings, so each
+tile needs about 40 stacks on each rail to pass 7.1 mA within 7 mV. The M8 and
+M9 strap pitch is set so that the mesh drop from the nearest feed points to the
+bank columns stays within its 7 mV. The strap pitch and via density are then
+fixed from the first power and drop report. Each bank's macro clock is gated
+when neither a lookup nor a write holds the bank, which lowers the average
+power but not the figure the grid is sized for.
+
+Scan
+----
+
+Every flop except the reset synchronisers becomes a mux-D scan flop after the
+floorplan, and the chains are stitched by location after global placement.
+There are eight chains on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``) and one
+on ``pclk`` (``scan_in[8]``, ``scan_out[8]``). No chain mixes clocks, and none
+ends on the first stage of a synchroniser. Every clock gate takes ``scan_en`` on
+its test enable, so that all flops shift. The ``clk`` chains hold about 1,270
+flops each and the ``pclk`` chain about 370, so a load takes about 12.7 us at
+100 MHz.
+
+CVU model check
+---------------
+
+The ordering rules of the CVU are checked on a Murphi model that steps the C1
+and C2 stages one cycle per rule, with two entries and the round-robin pointer.
+Each step applies the memory and register effects of the presenting cycle and
+then the search that those inputs make in the next cycle. The model runs outside
+continuous integration, by the make target ``model``.
+
+Its world has three 8-byte words in two 64-byte lines, load keys of 4-byte loads
+at offsets 0 and 4 of every word and at offset 6 of every word but the last,
+where the load crosses into the next word, and three physical registers. In each cycle it chooses the
+CVU enable, two store slots (a word store, which writes memory in the cycle of
+its invalidation, or a line invalidation), one insert, one free, and one action
+of another agent: another core writes a word of a line that this core does not
+hold, this core fetches a line, or a freed register is reused after three
+cycles. Every key is searched in every cycle.
+
+The model checks that a hit names a live register, that the register holds the
+value memory gives the load both before and after the cycle's stores, that the
+hit register is the newest insert's for that key, and that no key is valid in
+two entries. It takes the core's obligations of the interface specification as
+given, so it does not check them. The number of states, the run time and the
+outcome are recorded with the model's run. Each counterexample the model finds
+is repeated as a directed case of the testbench.
+
+Verification figures
+--------------------
+
+The testbench is written from this specification and the interface
+specification. Its workload run prints ``FIGURE predictions_per_cycle``, the
+results with a prediction made per cycle, measured after a training phase while
+each cycle's three PCs map to distinct banks, including a loop that keeps the
+same three banks busy. It also prints ``FIGURE cvu_searches_per_cycle``, the
+load and store searches per cycle whose outcome was checked against the
+reference model,
+and ``FIGURE lookup_latency_min`` and ``lookup_latency_max``, the cycles from
+lookup to result over every bank and slot. The targets are at least three
+predictions and five searches a cycle, and a latency of seven cycles for every bank and slot.
