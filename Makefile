@@ -1,0 +1,66 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+.DELETE_ON_ERROR:
+
+STAMP_DIR := build/stamps
+
+# A stage's stamp holds a hash of its inputs' contents and settings, and is
+# rewritten only when that hash changes, so a new date alone redoes nothing.
+# name, input files, settings
+define content_stamp
+$(STAMP_DIR)/$(1).sha256: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@{ sha256sum $(sort $(2)) && echo '$(3)'; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include tools/flow.mk
+include tools/xcheck.mk
+
+ifneq ($(wildcard tools/sim.mk),)
+include tools/sim.mk
+else
+.PHONY: bench
+bench:
+	@echo "the simulator's targets (tools/sim.mk) are missing"; exit 1
+endif
+
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+.PHONY: model
+model:
+	@echo "the model's targets (model/model.mk) are missing"; exit 1
+endif
+
+.PHONY: all synth floorplan place picture early ci signoff
+
+all: place picture
+
+synth: $(SYNTH_DIR)/$(DESIGN_NAME).v
+
+floorplan: 2_4_floorplan_pdn
+
+place: 3_5_place_dp func_timing
+
+picture: build/placement.png
+
+# constraints and taps of the placed design
+early: $(PLACED_DEF)
+	signoff run signoff/lvp.toml -j $(FLOW_THREADS) --early $(PLACED_DEF) --out build/signoff-early
+
+# The chain of every landing: lock, design and bench, the flow through global
+# placement with its checks, the equivalence of that netlist, the early
+# sign-off on its DEF and the floorplan and scan check.
+ci:
+	signoff run signoff/lvp.toml --only lock,design,bench
+	$(MAKE) 3_3_place_gp
+	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v
+	signoff run signoff/lvp.toml -j $(FLOW_THREADS) --early $(GLOBAL_PLACED_DEF) --out build/signoff-early
+	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED_DEF) --config flow/config.mk --chains
+
+signoff: place
+	signoff run signoff/lvp.toml

@@ -1,0 +1,3 @@
+# Setup repair after the buffers of repair_design, ahead of detailed
+# placement. Hold waits for the clock tree.
+repair_timing_helper -setup
