@@ -134,8 +134,8 @@ build/placement.png: $(STAMP_DIR)/picture.sha256 | $(PLACED_DEF)
 EQ_NETLIST ?= $(FLOW_RESULTS)/3_5_place.v
 EQ_DIR = $(shell mkdir -p build && realpath build)/eqcheck
 
-.PHONY: eqcheck
-eqcheck: $(EQ_NETLIST)
+.PHONY: equivalence
+equivalence: $(EQ_NETLIST)
 	@test -n "$(EQCHECK)" || { echo "equivalence checker eqcheck not found"; exit 1; }
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
