@@ -58,7 +58,7 @@ early: $(PLACED_DEF)
 ci:
 	signoff run signoff/lvp.toml --only lock,design,bench
 	$(MAKE) 3_3_place_gp
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v
+	$(MAKE) equivalence EQ_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v
 	signoff run signoff/lvp.toml -j $(FLOW_THREADS) --early $(GLOBAL_PLACED_DEF) --out build/signoff-early
 	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED_DEF) --config flow/config.mk --chains
 
