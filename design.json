@@ -21,14 +21,35 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "pclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "lvp_tb",
-    "files": ["tb/lvp_model.sv", "tb/lvp_tb.sv"],
+    "files": [
+      "tb/lvp_model.sv",
+      "tb/lvp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "plusargs": [
@@ -42,14 +63,29 @@
       "+test=apb",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=random"
-    ]
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/cvu.m",
-  "macros": ["fakeram_256x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/lvp_flow.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/lvp_flow.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": ["On Augmenting Trace Cache for High-Bandwidth Value Prediction (Lee and Yew)"]}
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "On Augmenting Trace Cache for High-Bandwidth Value Prediction (Lee and Yew)"
+    ]
+  }
 }
