@@ -52,15 +52,9 @@ picture: build/placement.png
 early: $(PLACED_DEF)
 	signoff run signoff/lvp.toml -j $(FLOW_THREADS) --early $(PLACED_DEF) --out build/signoff-early
 
-# The chain of every landing: lock, design and bench, the flow through global
-# placement with its checks, the equivalence of that netlist, the early
-# sign-off on its DEF and the floorplan and scan check.
+# the checks of every landing, with a tally of passed and failed steps
 ci:
-	signoff run signoff/lvp.toml --only lock,design,bench
-	$(MAKE) 3_3_place_gp
-	$(MAKE) equivalence EQ_NETLIST=$(FLOW_RESULTS)/3_3_place_gp.v
-	signoff run signoff/lvp.toml -j $(FLOW_THREADS) --early $(GLOBAL_PLACED_DEF) --out build/signoff-early
-	python3 scripts/check_floorplan.py --def $(GLOBAL_PLACED_DEF) --config flow/config.mk --chains
+	bash scripts/ci_steps.sh
 
 signoff: place
 	signoff run signoff/lvp.toml

@@ -1,0 +1,47 @@
+#!/bin/bash
+# Each landing: lock, design, bench and mutants in sign-off, the flow
+# through global placement with its own checks, the equivalence of that
+# netlist, the early sign-off on its DEF and the floorplan and scan check.
+# Every step runs even when one before it failed, and the tally comes last.
+set -u
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ok: $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAILED: $name"
+  fi
+}
+
+threads=${FLOW_THREADS:-8}
+placed_def=build/flow/results/asap7/lvp/base/3_3_place_gp.def
+placed_netlist=build/flow/results/asap7/lvp/base/3_3_place_gp.v
+
+step "sign-off: lock, design, bench, mutants" \
+  signoff run signoff/lvp.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff-ci
+step "four-state check of control outputs" \
+  bash tests/xcheck/run.sh
+step "flow through global placement" \
+  make --no-print-directory 3_3_place_gp FLOW_THREADS="$threads"
+step "equivalence of the placed netlist with the RTL" \
+  make --no-print-directory equivalence EQ_NETLIST="$placed_netlist" FLOW_THREADS="$threads"
+step "early sign-off on the placed DEF" \
+  signoff run signoff/lvp.toml --early "$placed_def" -j "$threads" --out build/signoff-early
+step "floorplan and scan check" \
+  python3 scripts/check_floorplan.py --def "$placed_def" --config flow/config.mk --chains
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+test "$failed" -eq 0
