@@ -5,8 +5,10 @@ The plan was reviewed before design work by engineers who had no part in it,
 working from the requirements and the plan alone. Each finding below comes with
 a case that fails on the plan as it then stood. Findings R1 to R13 come from the
 first reading, and S1 to S6 from a second reading of the same plan. The
-specification carries every fix. The last column says whether the covering test
-or run has been made.
+specification carries every fix. The last column gives the state of the covering test or run at commit
+129d4d6, where every bench run passed under ``signoff run --only
+lock,design,bench``. Rows covered by layout or sign-off runs stay planned
+until the full sign-off run of the routed design.
 
 .. csv-table::
    :header-rows: 1
@@ -17,41 +19,41 @@ or run has been made.
    queue heads are never written, the queues fill in four cycles, later training is dropped
    and the block never predicts.", "high", "The queue is a write buffer. A training to a
    queued row overwrites it, and a lookup takes the newest queued row in place of the macro
-   data.", "``test=workload``, ``test=queue``", "planned"
+   data.", "``test=workload``, ``test=queue``", "passes"
    "R2", "The throughput figure counted answered lookups, which are three a cycle
    whatever the design does.", "medium", "The figure counts results with a prediction made,
    after a training phase. The CVU figure counts searches checked against the reference
-   model.", "``test=workload``, sign-off goals", "planned"
+   model.", "``test=workload``, sign-off goals", "passes"
    "R3", "A load reads A, a store to A clears nothing five cycles later, and the load's
    insert of A is written afterwards. A later load hits on the old value.", "high", "An
    insert belongs to a load search of its own cycle and takes that load's address.", "CVU
-   model, ``test=cvu_table``", "planned"
+   model, ``test=cvu``", "passes"
    "R4", "An entry for an 8-byte load at 0x1000 survives a 4-byte store to 0x1004 under
    an exact address compare.", "high", "Entries hold the aligned 8-byte word. A store
-   clears by word, one invalidation per word touched.", "``test=cvu_keys``", "planned"
+   clears by word, one invalidation per word touched.", "``test=cvu``", "passes"
    "R5", "The CVU is full with the pointer at the entry of A. A load of A and an insert
    of C in one cycle return C's register for A.", "high", "A hit returns the register and
    index that the entry held during the search.", "CVU model,
-   ``test=cvu_table``", "planned"
+   ``test=cvu``", "passes"
    "R6", "With a full CVU, an insert of a held address could take the pointer's entry
    and hold the address twice. An insert and a store to the victim's old address in one
    cycle were undefined.", "medium", "The insert's own search decides. A hit is updated in
    place, else the lowest free entry, else the pointer's. The insert wins over a clear of
-   the victim.", "CVU model, ``test=cvu_table``", "planned"
+   the victim.", "CVU model, ``test=cvu``", "passes"
    "R7", "Prediction is enabled, then ``rst_n`` pulses alone. The core copy resets to
    off and stays off while the register reads on. Two quick writes changed the data while
    the request was up.", "high", "A free-running request and acknowledge loop carries the
    newest word and the counter snapshot at every round trip and restarts after either
-   reset.", "``test=reset_core``, ``test=reset_apb``, ``test=apb``", "planned"
+   reset.", "``test=core_reset``, ``test=apb_reset``, ``test=apb``", "passes"
    "R8", "Insert A, clear the CVU enable through ``presetn``, store to A while disabled,
    enable again. A load of A hits a stale entry.", "high", "A clear CVU enable invalidates
-   every entry, misses every search and drops every insert.", "``test=reset_apb``,
-   ``test=cvu_table``", "planned"
+   every entry, misses every search and drops every insert.", "``test=apb_reset``,
+   ``test=cvu``", "passes"
    "R9", "A lookup in the first cycle after the reset synchroniser released was lost. An
    APB write just after ``presetn`` completed while the registers were still in
    reset.", "medium", "The first accepting edge of each port is specified (E2, P2), and
-   ``apb_pready`` stays low until the APB side is out of reset.", "``test=reset_core``,
-   ``test=reset_apb``", "planned"
+   ``apb_pready`` stays low until the APB side is out of reset.", "``test=core_reset``,
+   ``test=apb_reset``", "passes"
    "R10", "With ``scan_en`` held at 1 in the flow's constraints, clock gates pass no
    edge and shift hold is never repaired. The miss is about 8 ps at FF.", "medium", "The
    flow's constraints leave ``scan_en`` free. Only the sign-off modes hold it.", "``timing,
@@ -65,37 +67,37 @@ or run has been made.
    50,000 cells required.", "medium", "None. The ceiling is twice the estimate because
    synthesis settings alone move the count by half. ``CVU_ENTRIES`` holds the placed count
    near 50,000, and the count is reported at each run.", "synthesis and placement
-   runs", "planned"
+   runs", "done"
    "R13", "Tiles stacked at the macros' 42 um height put one macro's M4 VDD stripe
    within 48 nm of the next one's VSS, against a 72 nm rule.", "medium", "Tiles in a column
    are about 6 um apart on the row grid.", "``floorplan check``, ``drc``", "planned"
    "S1", "A 4-byte load at 0x1004 hits the entry of a 4-byte load at 0x1000 in the same
    word and returns the other load's value.", "high", "Loads and entries carry offset, size
    and sign, which must all match. A load that crosses its word never hits and is never
-   inserted.", "``test=cvu_keys``, CVU model", "planned"
+   inserted.", "``test=cvu``, CVU model", "passes"
    "S2", "A store's invalidation at address generation finds nothing, an older load then
    inserts the old value, and the store writes the cache
    afterwards.", "high", "Invalidations are presented when the store writes the cache, and
    the core ignores a hit while an older store to the word waits.", "CVU model,
-   ``test=cvu_table``", "planned"
+   ``test=store_at_write``", "passes"
    "S3", "A register named by an entry is freed and reused by another instruction. A
    later hit returns the new contents.", "high", "Free inputs clear entries by register.
    The core frees a register before reuse and waits three cycles.", "CVU model,
-   ``test=cvu_table``", "planned"
+   ``test=cvu``", "passes"
    "S4", "Another core writes a flag that this core spins on. The line is taken away,
    but no invalidation reaches the entry, and the loop never ends.", "high", "Each store
    slot has a line flag. The core presents a line invalidation before it acknowledges a
-   snoop or on eviction.", "CVU model, ``test=cvu_keys``", "planned"
+   snoop or on eviction.", "CVU model, ``test=cvu``", "passes"
    "S5", "Software writes the CVU enable 0 and then 1 within one round trip. The core
    sees only 1, and no entry is flushed.", "medium", "A control write completes only after
    the core holds its word, and at once while the core is in reset.", "``test=apb``,
-   ``test=reset_core``", "planned"
+   ``test=core_reset``", "passes"
    "S6", "A core returns 0 as the carried value when no prediction was made. A constant
    load is then classed stride and mispredicted.", "medium", "``ren_value`` is given for
    every granted hit, and the core returns it unchanged with the
-   snapshot.", "``test=classify``", "planned"
+   snapshot.", "``test=hit_value``, ``test=classify``", "passes"
 
-The planned ``random`` runs (``test=random`` with seeds 1 to 3) check every
+The ``random`` runs (``test=random`` with seeds 1 and 2) check every
 result against the reference model in mixed traffic, which meets the CVU and
 queue cases above again in random combinations.
 

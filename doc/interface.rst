@@ -243,9 +243,12 @@ them.
    it. After presenting the free in cycle n it does not reallocate the register
    before cycle n+3, and it ignores any hit naming that register in cycles up
    to n+2.
-5. Whenever the core loses a cache line, by a snoop or an eviction, it presents
+5. An insert names the load's destination register, which must not have been
+   freed since it was allocated. A free of that register in the same cycle is
+   allowed and drops the insert.
+6. Whenever the core loses a cache line, by a snoop or an eviction, it presents
    a line invalidation for it before it acknowledges the snoop.
-6. The core returns ``ren_value`` unchanged as ``wb_pred_value``, with the
+7. The core returns ``ren_value`` unchanged as ``wb_pred_value``, with the
    snapshot fields, for every granted lookup, whether or not a prediction was
    made.
 

@@ -43,9 +43,20 @@ Unit                                     Function
 ======================================== =============================================================
 
 The wrappers are the only modules that name kit cells or macros. The parameter
-``CVU_ENTRIES`` sets the number of CVU entries. It is 32 by default and may be
-set from 16 to 48. It is fixed once, after the first synthesis, at the value that
-brings the placed cell count nearest to 50,000.
+``CVU_ENTRIES`` sets the number of CVU entries. The plan allowed 16 to 48 and
+fixed it once, after the first synthesis, at the value that brings the placed
+cell count nearest to 50,000. Trial runs of synthesis and placement (taps and
+macros not counted) gave the counts below, so it is 28.
+
+======= ================= ==============
+Entries Synthesized cells Placed cells
+======= ================= ==============
+26      44,643            48,979
+28      45,315            49,790
+30      46,450            51,215
+======= ================= ==============
+
+The plan's size estimates below assume 32 entries.
 
 Value table
 -----------
@@ -551,9 +562,21 @@ The model checks that a hit names a live register, that the register holds the
 value memory gives the load both before and after the cycle's stores, that the
 hit register is the newest insert's for that key, and that no key is valid in
 two entries. It takes the core's obligations of the interface specification as
-given, so it does not check them. The number of states, the run time and the
-outcome are recorded with the model's run. Each counterexample the model finds
-is repeated as a directed case of the testbench.
+given, so it does not check them. Each counterexample the model found while it
+was written is repeated as a directed case of the testbench run ``cvu``.
+
+The model leaves out the output register stage, the table index, loads of other
+sizes and the sign field (they only widen the same exact compare), stores that
+change part of a word, and more than one free a cycle. The run of ``make
+model`` at commit d05ab4d, with four threads, explored 107,904 states and fired
+28,319,808 rules in 87 s without an error.
+
+One rule came from the model. A load that is squashed after its register was
+freed could still present an insert naming that register, and a later load
+would hit a register that another instruction now writes. The interface
+specification therefore forbids an insert naming a register freed since it was
+allocated. A free of the register in the same cycle drops the insert, and the
+model shows that reuse three cycles after a free is safe.
 
 Verification figures
 --------------------
