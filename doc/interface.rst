@@ -317,9 +317,13 @@ Ln, Tn and Cn are the n-th ``clk`` edges after the request was presented, with
 L1, T1 and C1 at the end of the presenting cycle. A counter read returns a
 snapshot taken at a ``clk`` edge between its setup edge and its completion. Its
 value is at least the count of events whose edges lie four or more ``clk``
-cycles before the setup edge, and at most the count of events whose edges come
-before the completion. When no event occurs from four ``clk`` cycles before the
-setup edge until the completion, the value is exact.
+cycles before the setup edge. The snapshot is taken no later than the ``clk``
+edge at which the acknowledge rises. Because the acknowledge passes a two-flop
+synchroniser and ``apb_pready`` comes from a register, that edge lies no later
+than the ``pclk`` edge two before the one at which ``apb_pready`` rises, so the
+value is at most the count of events whose edges come no later than that
+``pclk`` edge. When no event occurs from four ``clk`` cycles before the setup
+edge until the completion, the value is exact.
 
 Control word
 ~~~~~~~~~~~~
