@@ -15,6 +15,7 @@ DESIGN_NAME := $(call flow_setting,DESIGN_NAME)
 PLATFORM := $(call flow_setting,PLATFORM)
 MACRO_NAMES := $(call flow_setting,MACRO_NAMES)
 DONT_USE_CELLS := $(call flow_setting,DESIGN_DONT_USE_CELLS)
+FILL_CELLS := $(call flow_setting,DESIGN_FILL_CELLS)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -48,7 +49,7 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMP_DIR)/synth.sha256
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) \
-  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+  NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FILL_CELLS="$(FILL_CELLS)" \
   SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN_NAME).v)
 
 write_def = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_RESULTS)/$(1).def $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
@@ -108,12 +109,64 @@ $(FLOW_REPORTS)/3_5_func_summary.txt: $(STAMP_DIR)/func_timing.sha256 | $(FLOW_R
 .PHONY: func_timing
 func_timing: $(FLOW_REPORTS)/3_5_func_summary.txt
 
+# the tree reads the placed database and constraints under these names
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
+	$(ORFS) do-3_place do-3_place.sdc
+
+$(eval $(call flow_stage,4_1_cts,flow/clock_tree.tcl flow/post_tree.tcl flow/stage_timing.tcl $(SDC_FILES),3_5_place_dp))
+$(FLOW_RESULTS)/4_1_cts.odb: | $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
+	$(ORFS) do-4_cts
+
+$(eval $(call flow_stage,5_1_grt,flow/global_route.tcl flow/global_route_checks.tcl flow/stage_timing.tcl,4_1_cts))
+$(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
+$(eval $(call flow_stage,5_2_route,,5_1_grt))
+$(eval $(call flow_stage,5_3_fillcell,,5_2_route))
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_3_fillcell.odb
+	$(ORFS) do-5_route do-5_route.sdc
+$(eval $(call flow_stage,6_1_fill,,5_3_fillcell))
+$(FLOW_RESULTS)/6_1_fill.odb: | $(FLOW_RESULTS)/5_route.odb
+
+# The final report writes the final database, netlist and DEF. The DEF is
+# written again from the database, with the keep-out's routing obstructions
+# that the report leaves out.
+$(eval $(call content_stamp,6_final,$(STAMP_DIR)/6_1_fill.sha256 $(FLOW_CONFIG) flow/final_report.tcl flow/stage_timing.tcl,$(tool_versions)))
+$(STAMP_DIR)/6_final.sha256: $(STAMP_DIR)/6_1_fill.sha256
+
+$(FLOW_RESULTS)/6_final.odb: $(STAMP_DIR)/6_final.sha256 | $(FLOW_RESULTS)/6_1_fill.odb
+	$(ORFS) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call write_def,6_final)
+
+# layout stream, the cells' and macros' layouts merged by KLayout
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+.PHONY: cts grt route final gds
+cts: $(FLOW_RESULTS)/4_cts.odb
+grt: 5_1_grt
+route: $(FLOW_RESULTS)/5_route.odb
+final: $(FLOW_RESULTS)/6_final.odb
+gds: $(FLOW_RESULTS)/6_final.gds
+
+# Clock skew and insertion delay of a stage's database, at the port registers
+# and the macros' clock pins.
+CLOCK_STAGE ?= 6_final
+
+.PHONY: clock_check
+clock_check:
+	@test -n "$(LAYPNR)" || { echo "layout tool laypnr not found"; exit 1; }
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/check_clock_tree.tcl) RUN_LOG_NAME_STEM=$(CLOCK_STAGE)_clock_check \
+	  CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_REPORT=$(abspath $(FLOW_REPORTS))/$(CLOCK_STAGE)_clock.txt > /dev/null; \
+	  status=$$?; cat $(FLOW_REPORTS)/$(CLOCK_STAGE)_clock.txt 2>/dev/null; exit $$status
+
 PLACED_DEF := $(FLOW_RESULTS)/3_5_place_dp.def
+FINAL_DEF := $(FLOW_RESULTS)/6_final.def
 GLOBAL_PLACED_DEF := $(FLOW_RESULTS)/3_3_place_gp.def
 
 # netlists written at the end of global and detailed placement
 $(FLOW_RESULTS)/3_3_place_gp.v $(GLOBAL_PLACED_DEF): $(FLOW_RESULTS)/3_3_place_gp.odb ;
 $(FLOW_RESULTS)/3_5_place.v $(PLACED_DEF): $(FLOW_RESULTS)/3_5_place_dp.odb ;
+$(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb ;
 
 # placement picture from the DEF, drawn by OpenROAD
 $(eval $(call content_stamp,picture,$(STAMP_DIR)/3_5_place_dp.sha256 flow/picture.tcl,$(shell $(OPENROAD) -version 2>/dev/null)))
@@ -122,11 +175,24 @@ $(STAMP_DIR)/picture.sha256: $(STAMP_DIR)/3_5_place_dp.sha256
 build/placement.png: $(STAMP_DIR)/picture.sha256 | $(PLACED_DEF)
 	@test -n "$(OPENROAD)" || { echo "openroad not found"; exit 1; }
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
-	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $@) \
+	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 \
 	$(OPENROAD) -exit -no_init flow/picture.tcl > build/placement_picture.log 2>&1
 	test -s $@
 	mkdir -p doc/images
 	cp $@ doc/images/placement.png
+
+# routed layout picture from the final DEF
+$(eval $(call content_stamp,layout_picture,$(STAMP_DIR)/6_final.sha256 flow/picture.tcl,$(shell $(OPENROAD) -version 2>/dev/null)))
+$(STAMP_DIR)/layout_picture.sha256: $(STAMP_DIR)/6_final.sha256
+
+build/layout.png: $(STAMP_DIR)/layout_picture.sha256 | $(FINAL_DEF)
+	@test -n "$(OPENROAD)" || { echo "openroad not found"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
+	$(OPENROAD) -exit -no_init flow/picture.tcl > build/layout_picture.log 2>&1
+	test -s $@
+	mkdir -p doc/images
+	cp $@ doc/images/layout.png
 
 # Equivalence of a placed netlist with the RTL, scan held off. The scan
 # outputs leave both sides, since the RTL ties them low. The checker refuses
