@@ -19,6 +19,8 @@ FORCE:
 
 include tools/flow.mk
 include tools/xcheck.mk
+include scripts/checks.mk
+include tools/handoff.mk
 
 ifneq ($(wildcard tools/sim.mk),)
 include tools/sim.mk
@@ -46,7 +48,7 @@ floorplan: 2_4_floorplan_pdn
 
 place: 3_5_place_dp func_timing
 
-picture: build/placement.png
+picture: build/placement.png build/layout.png
 
 # constraints and taps of the placed design
 early: $(PLACED_DEF)
@@ -56,5 +58,17 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci_steps.sh
 
-signoff: place
-	signoff run signoff/lvp.toml
+# The whole sign-off from a clean checkout: every stage to the stream, the
+# sign-off command, then the project's own checks of the routed layout. Each
+# step runs even when one before it fails, and any failure fails the target.
+signoff: gds
+	status=0; \
+	signoff run signoff/lvp.toml -j $(FLOW_THREADS) || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FINAL_DEF) || status=1; \
+	$(MAKE) --no-print-directory clock_check CLOCK_STAGE=6_final || status=1; \
+	exit $$status
+
+# power feed points at the bumps, on the routed grid's M9 straps
+.PHONY: power_sources
+power_sources: $(FINAL_DEF)
+	python3 scripts/power_sources.py --def $(FINAL_DEF) --toml signoff/lvp.toml

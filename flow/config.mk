@@ -52,3 +52,41 @@ export TNS_END_PERCENT = 100
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# clock tree
+# Buffers of the BUFx12 class drive the tree, sized by load. The skew bound
+# keeps the port registers near the mean arrival that the port budgets count
+# from, since the tree builder otherwise spends skew on timing. Only the root
+# nets take the wider spacing rule, and no clock gate is copied.
+export CTS_ARGS = -buf_list "BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L" \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 25 -apply_ndr root_only -no_gate_clones
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/post_tree.tcl
+export POST_TREE_SDC = $(PROJECT_DIR)/constraints/lvp_flow.sdc
+
+# Hold is repaired to 10 ps, for the gap between the flow's parasitics and
+# sign-off's extraction. At 15 ps the tree's repair took 6,099 buffers, many
+# of them on scan shift paths that met hold by less than that.
+export HOLD_SLACK_MARGIN = 10
+
+# The hooks report the worst and total slack at each corner themselves, so
+# the stock metrics reports are left out.
+export SKIP_REPORT_METRICS = 1
+
+# global routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_checks.tcl
+
+# detailed routing, cell fill and the final report
+# Decap cells placed after routing can break spacing to the wires beside them,
+# so only plain fillers of each threshold close the rows. The platform appends
+# its decap cells to FILL_CELLS, so this list too is given on make's command
+# line.
+DESIGN_FILL_CELLS = FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+# Sign-off judges the static drop from the bump feed points, so the final
+# report leaves out its own analysis, which feeds every top strap.
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =

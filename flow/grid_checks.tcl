@@ -1,5 +1,10 @@
 set block [ord::get_db_block]
 
+# the grid's clearance around the keep-out, no longer needed
+foreach obstruction $::grid_clearances {
+  odb::dbObstruction_destroy $obstruction
+}
+
 proc crosses {a b} {
   return [expr {[$a xMax] > [$b xMin] && [$a xMin] < [$b xMax] && [$a yMax] > [$b yMin] && [$a yMin] < [$b yMax]}]
 }

@@ -114,8 +114,12 @@ foreach row [$block getRows] {
   set x1 [$box xMax]
   set y [$box yMin]
   odb::dbRow_destroy $row
-  set left_sites [expr {($keepout_x0 - $x0) / $pitch}]
-  set right_start [expr {$x0 + (($keepout_x1 - $x0 + $pitch - 1) / $pitch) * $pitch}]
+
+  # One site stays free on each side, so that the rail of a row that only
+  # touches the keep-out ends clear of the end-of-line keep-out of M2 at the
+  # keep-out's corner.
+  set left_sites [expr {($keepout_x0 - $x0) / $pitch - 1}]
+  set right_start [expr {$x0 + (($keepout_x1 - $x0 + $pitch - 1) / $pitch + 1) * $pitch}]
   set right_sites [expr {($x1 - $right_start) / $pitch}]
   if {$left_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $left_sites $pitch

@@ -19,4 +19,4 @@ foreach {control visible} {
 } {
   lappend options -display_option [list $control $visible]
 }
-save_image -width 1600 {*}$options $::env(PICTURE_PNG)
+save_image -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_PNG)
