@@ -1,0 +1,54 @@
+# the project's own checks beside sign-off, on the latest layout of the flow
+
+ifndef FLOW_RESULTS
+$(error scripts/checks.mk reads the flow's settings, so include it after tools/flow.mk)
+endif
+
+CHECKS_DIR := build/checks
+CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# the final layout once it exists, else the placed one
+CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(FLOW_RESULTS)/3_5_place.v)
+CHECK_DEF ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def) $(FLOW_RESULTS)/3_5_place_dp.def)
+CHECK_FLOORPLAN_LOG ?= $(FLOW_LOGS)/2_1_floorplan.log
+CHECK_MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+
+SCAN_NETLIST = $(CHECK_NETLIST)
+SCAN_OUT = $(CHECKS_DIR)/scan
+include tools/scan.mk
+
+.PHONY: own-checks vt-check utilisation-check latency-check floorplan-check four-state-check
+
+vt-check:
+	python3 scripts/check_vt_mix.py --def $(CHECK_DEF) --platform-dir $(PLATFORM_DIR) $(CHECK_MACRO_LEFS)
+
+utilisation-check:
+	python3 scripts/check_utilisation.py --def $(CHECK_DEF) --floorplan-log $(CHECK_FLOORPLAN_LOG) \
+	  --platform-dir $(PLATFORM_DIR) $(CHECK_MACRO_LEFS)
+
+# the testbench's workload run, then its per-bank and per-slot latency
+LATENCY_BUILD := $(CHECKS_DIR)/latency
+latency-check:
+	rm -rf $(LATENCY_BUILD)
+	$(CHECKS_MAKE) bench-one TEST=workload SEED=1 SIM_BUILD=$(LATENCY_BUILD); \
+	bench=$$?; \
+	python3 scripts/check_latency.py $(LATENCY_BUILD)/logs/*_workload_1.log && [ $$bench -eq 0 ]
+
+floorplan-check:
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --chains
+
+four-state-check:
+	bash tests/xcheck/run.sh
+
+# every check runs, and any failure fails the target at the end
+OWN_CHECKS := scan-shift vt-check utilisation-check latency-check floorplan-check four-state-check
+own-checks:
+	@status=0; \
+	summary=""; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(CHECKS_MAKE) $$check; then result=PASS; else result=FAIL; status=1; fi; \
+	  summary="$$summary$$(printf '%-18s %s %4d s' $$check $$result $$(( $$(date +%s) - start )))\n"; \
+	done; \
+	printf "$$summary"; \
+	exit $$status
