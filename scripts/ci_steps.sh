@@ -1,5 +1,5 @@
 #!/bin/bash
-# Each landing: lock, design, bench and mutants in sign-off, the flow
+# Each landing: lock, design, bench, coverage and mutants in sign-off, the flow
 # through global placement with its own checks, the equivalence of that
 # netlist, the early sign-off on its DEF and the floorplan and scan check.
 # Every step runs even when one before it failed, and the tally comes last.
@@ -27,8 +27,8 @@ threads=${FLOW_THREADS:-8}
 placed_def=build/flow/results/asap7/lvp/base/3_3_place_gp.def
 placed_netlist=build/flow/results/asap7/lvp/base/3_3_place_gp.v
 
-step "sign-off: lock, design, bench, mutants" \
-  signoff run signoff/lvp.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff-ci
+step "sign-off: lock, design, bench, coverage, mutants" \
+  signoff run signoff/lvp.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-ci
 step "four-state check of control outputs" \
   bash tests/xcheck/run.sh
 step "flow through global placement" \

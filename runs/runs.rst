@@ -1,0 +1,57 @@
+Layout runs
+===========
+
+Each run below was made on the working tree before it was committed, on
+2026-12-20. Setup slack is the worst at the slow corner and hold slack the
+worst at the fast corner, as the flow's own reports give them at the last
+stage reached (placement estimates at the tree, global routes at global
+routing, extracted wires after detailed routing). No run had a failing
+endpoint, so every total negative slack was 0. Overflow counts the tracks
+over the adjusted capacity, the most that global routing reported in the run
+(before or after its repairs). Runs so1 to so4 are the sign-off command's,
+and their slacks are its own.
+
+======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
+Run     Stage reached           Setup ps   TNS    Hold ps    Overflow  DRC                              Area                       Tree
+======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
+pd1     clock tree              +149.5     0      +14.9      --        --                               not recorded               uncommitted tree
+pd2     clock tree              +155.1     0      +10.0      --        --                               not recorded               uncommitted tree
+pd3     clock tree              +155.4     0      +10.0      --        --                               not recorded               uncommitted tree
+pd4     global routing          +146.5     0      +10.1      186       --                               not recorded               uncommitted tree
+pd5     global routing          +149.3     0      +10.0      6         --                               not recorded               uncommitted tree
+pd6     GDS                     +155.3     0      +6.6       6         router 0, check_drc 1            17,538 um2, 60 %           uncommitted tree
+pd7     GDS                     +155.3     0      +6.5       6         router 0, check_drc 0            not recorded               uncommitted tree
+so1     sign-off of pd7         passed     0      passed     --        routing 62 markers, DRC passed   not recorded               uncommitted tree
+pd8     GDS                     +133.5     0      +8.6       9         router 0, check_drc 0            17,455 um2, 60 %           uncommitted tree
+so2     sign-off of pd8         +139.1     0      +8.7       --        routing 0, DRC 0                 cells 8,686 um2, 59.7 %    uncommitted tree
+pd9     GDS                     +145.9     0      +8.7       593       router 0                         not recorded               uncommitted tree
+pd10    GDS                     +114.3     0      +8.6       83        router 0                         not recorded               uncommitted tree
+pd11    GDS                     +130.1     0      +8.0       68        router 0, check_drc 2            not recorded               uncommitted tree
+pd12    GDS                     +117.6     0      +8.8       82        router 0, check_drc 0            not recorded               uncommitted tree
+pd13    GDS                     +119.7     0      +8.3       74        router 0, check_drc 0            17,414 um2, 53 % of core   uncommitted tree
+so3     sign-off of pd13        +125.8     0      +8.0       --        routing 0, DRC 0                 cells 8,636 um2, 52.9 %    uncommitted tree
+so4     so3 again, recorded     +125.8     0      +8.0       --        routing 0, DRC 0                 cells 8,636 um2, 52.9 %    uncommitted tree
+======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
+
+Run ir10 ran only the power and drop checks of the sign-off command on the
+layout of pd10. The design area is the flow's (cells, taps and macros) with
+its utilisation of the core, and for so2 and so3 the cell area and
+utilisation of the sign-off command.
+
+Records
+-------
+
+=============================  ====================================================
+Record                         Runs
+=============================  ====================================================
+``pd1_clock_tree.rst``         pd1 to pd3: macro clocks and the hold margin
+``pd4_global_route.rst``       pd4 and pd5: M6 overflow over the bank columns
+``pd6_first_route.rst``        pd6 and pd7: the keep-out's obstructions and fill
+``so1_signoff.rst``            so1: the first whole sign-off
+``pd8_macro_clock.rst``        pd8: macro clocks once routed, the clock script
+``so2_signoff.rst``            so2: the static drop
+``pd9_static_drop.rst``        pd9, pd10 and ir10: M8 straps
+``pd11_outline.rst``           pd11 to pd13: the outline fixed at RTL freeze
+``so3_signoff.rst``            so3 and so4: every check of the design passed
+``freeze.rst``                 the RTL freeze and the fixed outline
+=============================  ====================================================
