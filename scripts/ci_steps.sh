@@ -1,7 +1,9 @@
 #!/bin/bash
 # Each landing: lock, design, bench, coverage and mutants in sign-off, the flow
-# through global placement with its own checks, the equivalence of that
-# netlist, the early sign-off on its DEF and the floorplan and scan check.
+# through global and detailed placement with its own checks, the equivalence
+# of that netlist, the early sign-off on its DEF and the floorplan and scan
+# check. The checks read the legalised placement, because global placement
+# alone still lets cells overlap the keep-out.
 # Every step runs even when one before it failed, and the tally comes last.
 set -u
 
@@ -24,15 +26,15 @@ step() {
 }
 
 threads=${FLOW_THREADS:-8}
-placed_def=build/flow/results/asap7/lvp/base/3_3_place_gp.def
-placed_netlist=build/flow/results/asap7/lvp/base/3_3_place_gp.v
+placed_def=build/flow/results/asap7/lvp/base/3_5_place_dp.def
+placed_netlist=build/flow/results/asap7/lvp/base/3_5_place.v
 
 step "sign-off: lock, design, bench, coverage, mutants" \
   signoff run signoff/lvp.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-ci
 step "four-state check of control outputs" \
   bash tests/xcheck/run.sh
-step "flow through global placement" \
-  make --no-print-directory 3_3_place_gp FLOW_THREADS="$threads"
+step "flow through placement" \
+  make --no-print-directory 3_5_place_dp FLOW_THREADS="$threads"
 step "equivalence of the placed netlist with the RTL" \
   make --no-print-directory equivalence EQ_NETLIST="$placed_netlist" FLOW_THREADS="$threads"
 step "early sign-off on the placed DEF" \
