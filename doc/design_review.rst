@@ -5,10 +5,10 @@ The plan was reviewed before design work by engineers who had no part in it,
 working from the requirements and the plan alone. Each finding below comes with
 a case that fails on the plan as it then stood. Findings R1 to R13 come from the
 first reading, and S1 to S6 from a second reading of the same plan. The
-specification carries every fix. The last column gives the state of the covering test or run at commit
-129d4d6, where every bench run passed under ``signoff run --only
-lock,design,bench``. Rows covered by layout or sign-off runs stay planned
-until the full sign-off run of the routed design.
+specification carries every fix. The last column gives the state of the covering test or run. Every bench
+run passed under ``signoff run --only lock,design,bench`` at commit 129d4d6,
+and again in sign-off run so4 on the routed design of the RTL freeze, which
+also covers the rows judged by layout and sign-off checks.
 
 .. csv-table::
    :header-rows: 1
@@ -57,12 +57,12 @@ until the full sign-off run of the routed design.
    "R10", "With ``scan_en`` held at 1 in the flow's constraints, clock gates pass no
    edge and shift hold is never repaired. The miss is about 8 ps at FF.", "medium", "The
    flow's constraints leave ``scan_en`` free. Only the sign-off modes hold it.", "``timing,
-   mode shift, FF``", "planned"
+   mode shift, FF``", "passes"
    "R11", "The grid was to be sized for the requirements' 19.2 mW of macros, but
    sign-off adds any macro power stated in the limits to the macros' Liberty power of about
    2.5 mW each, about 60 mW in all.", "high", "No macro power is added in the limits. The
    grid is sized for the Liberty power, and idle banks gate their macro
-   clocks.", "``power/ir``", "planned"
+   clocks.", "``power/ir``", "passes"
    "R12", "The locked cell ceiling of 100,000 lets synthesis hold far more than the
    50,000 cells required.", "medium", "None. The ceiling is twice the estimate because
    synthesis settings alone move the count by half. ``CVU_ENTRIES`` holds the placed count
@@ -70,7 +70,7 @@ until the full sign-off run of the routed design.
    runs", "done"
    "R13", "Tiles stacked at the macros' 42 um height put one macro's M4 VDD stripe
    within 48 nm of the next one's VSS, against a 72 nm rule.", "medium", "Tiles in a column
-   are about 6 um apart on the row grid.", "``floorplan check``, ``drc``", "planned"
+   are about 6 um apart on the row grid.", "``floorplan check``, ``drc``", "passes"
    "S1", "A 4-byte load at 0x1004 hits the entry of a 4-byte load at 0x1000 in the same
    word and returns the other load's value.", "high", "Loads and entries carry offset, size
    and sign, which must all match. A load that crosses its word never hits and is never
