@@ -66,8 +66,10 @@ Power
 
 The block has one supply, VDD, and one ground, VSS, both on an M8 and M9 mesh
 inside the block. The core's bumps feed the M9 straps directly. Each rail has
-a bump every 50 um in x and in y, and the VSS bumps are offset from the VDD
-bumps by 25 um in both directions. The static drop of the block is judged
+a bump every 50 um in x and in y. The first VDD bump lies 25 um from the die's
+lower left corner in x and in y, and the VSS bumps are offset from the VDD
+bumps by 25 um in both directions, so the die of the RTL freeze sits under 12
+bumps of each rail. The static drop of the block is judged
 with feed points at those bumps, on the nearest M9 strap of each net.
 
 Clocks and resets
