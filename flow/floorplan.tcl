@@ -11,22 +11,23 @@ set site_width [expr {double([$site getWidth]) / $microns}]
 set row_height [expr {double([$site getHeight]) / $microns}]
 
 # outline fixed at RTL freeze
-# The routed layout of sign-off run so2 held 8,686 um2 of cells, 149 um2 of
-# taps and 8,618 um2 of macros. At 53% that needs a core of 32,931 um2, which
-# at 1.4:1 is 214.72 x 153.37 um, rounded here to whole sites and rows.
+# The routed layout of sign-off run so2 held 17,414 um2 of cells, taps and
+# macros, which needs a core of 32,857 um2 at 53%. The die, which the block's
+# LEF gives integration, is 1.4:1 with the core eight rows inside each edge.
+# A die of 581 rows by 4,067 sites is exactly 1.4:1 on the row and site grid,
+# and leaves a core of 565 rows by 3,987 sites (32,844 um2, 53.0%).
 set utilization 0.53
-set aspect 1.4
-set core_width [expr {3976 * $site_width}]
-set core_height [expr {568 * $row_height}]
-set core_area [expr {$core_width * $core_height}]
-
-# eight rows between core and die edge
 set margin [expr {8 * $row_height}]
+set die_width [expr {4067 * $site_width}]
+set die_height [expr {581 * $row_height}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set core_area [expr {$core_width * $core_height}]
 
 # The flow's initialize_floorplan takes the outline from these two settings.
 set ::env(CORE_AREA) [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
-set ::env(DIE_AREA) [list 0 0 [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+set ::env(DIE_AREA) [list 0 0 $die_width $die_height]
 
 puts [format "Outline: core %.1f um2 at %.0f%%" $core_area [expr {100 * $utilization}]]
-puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um" \
-  $core_width $core_height [expr {2 * $margin + $core_width}] [expr {2 * $margin + $core_height}]]
+puts [format "Outline: core %.3f x %.3f um, die %.3f x %.3f um (%.4f:1)" \
+  $core_width $core_height $die_width $die_height [expr {$die_width / $die_height}]]

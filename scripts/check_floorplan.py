@@ -14,7 +14,7 @@ except ImportError:
 
 UTILISATION_PCT = 53.0
 ASPECT_RATIO = 1.4
-ASPECT_TOLERANCE = 0.02
+ASPECT_TOLERANCE = 0.002
 KEEP_OUT_UM = 24.0
 KEEP_OUT_TOLERANCE_UM = 0.5
 PIN_EDGE_TOLERANCE_UM = 0.5
@@ -158,12 +158,12 @@ def is_buffer(master):
 def outline(block, report):
     die = block.getDieArea()
     core = block.getCoreArea()
-    width = microns(block, core.dx())
-    height = microns(block, core.dy())
+    width = microns(block, die.dx())
+    height = microns(block, die.dy())
     ratio = width / height if height else 0.0
-    report.result(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO, "outline",
-                  f"core {width:.2f} x {height:.2f} um (width over height {ratio:.3f}, target {ASPECT_RATIO}), "
-                  f"die {microns(block, die.dx()):.2f} x {microns(block, die.dy()):.2f} um")
+    report.result(abs(ratio - ASPECT_RATIO) <= ASPECT_TOLERANCE * ASPECT_RATIO and width > height, "outline",
+                  f"die {width:.3f} x {height:.3f} um (width over height {ratio:.4f}, target {ASPECT_RATIO}), "
+                  f"core {microns(block, core.dx()):.3f} x {microns(block, core.dy()):.3f} um")
 
 
 def utilisation_setting(configs, platform_settings):
