@@ -1,9 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by engineers who had no part in it,
-working from the requirements and the plan alone. Each finding below comes with
-a case that fails on the plan as it then stood. Findings R1 to R13 come from the
+Before design work the plan was read against the requirements alone, with
+concrete cases worked through it step by step: area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. Each finding below comes with a case that
+fails on the plan as it then stood. Findings R1 to R13 come from the
 first reading, and S1 to S6 from a second reading of the same plan. The
 specification carries every fix. The last column gives the state of the covering test or run. Every bench
 run passed under ``signoff run --only lock,design,bench`` at commit 129d4d6,
