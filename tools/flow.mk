@@ -169,7 +169,7 @@ $(FLOW_RESULTS)/3_5_place.v $(PLACED_DEF): $(FLOW_RESULTS)/3_5_place_dp.odb ;
 $(FINAL_DEF): $(FLOW_RESULTS)/6_final.odb ;
 
 # placement picture from the DEF, drawn by OpenROAD
-$(eval $(call content_stamp,picture,$(STAMP_DIR)/3_5_place_dp.sha256 flow/picture.tcl,$(shell $(OPENROAD) -version 2>/dev/null)))
+$(eval $(call content_stamp,picture,$(STAMP_DIR)/3_5_place_dp.sha256 flow/picture.tcl scripts/picture_blend.py,$(shell $(OPENROAD) -version 2>/dev/null)))
 $(STAMP_DIR)/picture.sha256: $(STAMP_DIR)/3_5_place_dp.sha256
 
 build/placement.png: $(STAMP_DIR)/picture.sha256 | $(PLACED_DEF)
@@ -177,12 +177,13 @@ build/placement.png: $(STAMP_DIR)/picture.sha256 | $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
 	PICTURE_DEF=$(PLACED_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=1600 \
 	$(OPENROAD) -exit -no_init flow/picture.tcl > build/placement_picture.log 2>&1
+	python3 scripts/picture_blend.py --routed $@.routed.png --bare $@.bare.png --area $@.area --out $@
 	test -s $@
 	mkdir -p doc/images
 	cp $@ doc/images/placement.png
 
 # routed layout picture from the final DEF
-$(eval $(call content_stamp,layout_picture,$(STAMP_DIR)/6_final.sha256 flow/picture.tcl,$(shell $(OPENROAD) -version 2>/dev/null)))
+$(eval $(call content_stamp,layout_picture,$(STAMP_DIR)/6_final.sha256 flow/picture.tcl scripts/picture_blend.py,$(shell $(OPENROAD) -version 2>/dev/null)))
 $(STAMP_DIR)/layout_picture.sha256: $(STAMP_DIR)/6_final.sha256
 
 build/layout.png: $(STAMP_DIR)/layout_picture.sha256 | $(FINAL_DEF)
@@ -190,6 +191,7 @@ build/layout.png: $(STAMP_DIR)/layout_picture.sha256 | $(FINAL_DEF)
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 \
 	$(OPENROAD) -exit -no_init flow/picture.tcl > build/layout_picture.log 2>&1
+	python3 scripts/picture_blend.py --routed $@.routed.png --bare $@.bare.png --area $@.area --out $@
 	test -s $@
 	mkdir -p doc/images
 	cp $@ doc/images/layout.png
