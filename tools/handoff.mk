@@ -10,7 +10,9 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_TIMING := func_SS func_TT func_FF shift_SS shift_FF
 
 # cell libraries of one corner with the ports' driver, then the memories, whose only view serves every corner
-handoff_libs = $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,$(HANDOFF_VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+handoff_seq = $(foreach vt,$(HANDOFF_VTS),$(HANDOFF_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1).lib)
+handoff_libs = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,$(HANDOFF_VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*))) \
+  $(call handoff_seq,$(1)) \
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(1)_nldm_*.lib*) \
   $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 
@@ -52,7 +54,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(HANDOFF_ODB) flow/handoff_spef.tcl
 # mode_corner, corner
 define handoff_view
 $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: $(HANDOFF_ODB) flow/handoff_views.tcl $(HANDOFF_DIR)/timing/$(DESIGN_NAME)_$(1).sdc \
-    $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef
+    $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef $(call handoff_seq,$(2))
 	$$(call handoff_input,$$<)
 	$$(handoff_tool)
 	@test "$$(words $$(call handoff_libs,$(2)))" -gt "$$(words $$(MACRO_NAMES))" || { echo "handoff: no cell libraries for corner $(2)"; exit 1; }
@@ -68,3 +70,19 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: $(HANDOFF_ODB) flow/handoff_views.tcl $(
 	mv $$@.new $$@
 endef
 $(foreach view,$(HANDOFF_TIMING),$(eval $(call handoff_view,$(view),$(lastword $(subst _, ,$(view))))))
+
+# one view written from other constraints, for experiments and fault tests:
+# make handoff-view VIEW=func_SS VIEW_CONSTRAINTS=FILE
+.PHONY: handoff-view
+handoff-view: $(HANDOFF_ODB) $(call handoff_seq,$(lastword $(subst _, ,$(VIEW))))
+	@test -n "$(filter $(VIEW),$(HANDOFF_TIMING))" || { echo "handoff-view: VIEW is one of $(HANDOFF_TIMING)"; exit 1; }
+	$(call handoff_input,$(VIEW_CONSTRAINTS))
+	$(call handoff_input,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(lastword $(subst _, ,$(VIEW))).spef)
+	$(handoff_tool)
+	mkdir -p $(HANDOFF_DIR)/logs
+	VIEW_CORNER=$(lastword $(subst _, ,$(VIEW))) VIEW_LIBS="$(call handoff_libs,$(lastword $(subst _, ,$(VIEW))))" VIEW_ODB=$< \
+	VIEW_THREADS=$(HANDOFF_THREADS) VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(lastword $(subst _, ,$(VIEW))).spef \
+	VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_LIBRARY=$(DESIGN_NAME)_$(VIEW) VIEW_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(VIEW).lib \
+	$(LAYPNR) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(VIEW)_from_$(notdir $(VIEW_CONSTRAINTS)).log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/logs/$(VIEW)_from_$(notdir $(VIEW_CONSTRAINTS)).log; exit 1; }
+	$(call handoff_lib_stamp,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(VIEW).lib,$(VIEW_CONSTRAINTS))
