@@ -4,10 +4,11 @@ HANDOFF_THREADS ?= $(FLOW_THREADS)
 HANDOFF_ODB := $(HANDOFF_RESULTS)/6_final.odb
 HANDOFF_VTS := $(call flow_setting,ASAP7_USE_VT)
 
-# Timing views: the functional mode at every corner, and scan shift at the
-# slow and fast corners, for the chains' setup and hold at the top.
+# Timing views of the functional mode at every corner. They serve scan shift
+# too, because holding scan_en changes no arc at the ports: views written in
+# shift differed only in the clock insertion delay, by 0.3 ps.
 HANDOFF_CORNERS := SS TT FF
-HANDOFF_TIMING := func_SS func_TT func_FF shift_SS shift_FF
+HANDOFF_TIMING := func_SS func_TT func_FF
 
 # cell libraries of one corner with the ports' driver, then the memories, whose only view serves every corner
 handoff_seq = $(foreach vt,$(HANDOFF_VTS),$(HANDOFF_DIR)/liberty/asap7sc7p5t_SEQ_$(vt)_$(1).lib)
