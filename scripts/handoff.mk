@@ -5,6 +5,9 @@ $(error scripts/handoff.mk reads the views' settings, so include it after tools/
 endif
 
 HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
+
+# constraints of each sign-off mode, for setup at SS and hold at SS and FF
+HANDOFF_CONSTRAINTS := $(HANDOFF_TIMING) shift_SS shift_FF
 # The constraints cite this run beside the arrivals that it measured. Set it
 # to the record of the run that rebuilds the views from a new layout.
 HANDOFF_RUN ?= ho1
@@ -20,7 +23,8 @@ handoff_top_libs = $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_$(
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME).v $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef) \
-  $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib $(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(view).sdc)
+  $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib) \
+  $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(view).sdc)
 
 # the sessions run one at a time
 .NOTPARALLEL: handoff abstract-check
@@ -38,7 +42,7 @@ handoff-check:
 	  --netlist $(HANDOFF_DIR)/$(DESIGN_NAME).v --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef --gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds \
 	  --liberty $(foreach view,$(HANDOFF_TIMING),$(view)=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(view).lib) \
 	  --spef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).spef) \
-	  --sdc $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(view).sdc) > $(HANDOFF_DIR)/check.txt; \
+	  --sdc $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(view).sdc) > $(HANDOFF_DIR)/check.txt; \
 	  status=$$?; cat $(HANDOFF_DIR)/check.txt; exit $$status
 
 # Run-time copies of the flop libraries without the condition on the clock
@@ -91,22 +95,23 @@ $(HANDOFF_DIR)/timing/$(DESIGN_NAME)_$(1).sdc: $(HANDOFF_DIR)/constraints/$(DESI
 	grep -v '^set_driving_cell' $$< > $$@
 	! grep -q set_driving_cell $$@
 
-# The view alone in a test top, with the hand-off constraints. It runs on
-# the view as it stands, so that a view written otherwise can be judged.
-$(HANDOFF_DIR)/abstract/$(1).txt: FORCE | $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib $(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(1).sdc
+# The functional view of the corner alone in a test top, with the mode's
+# hand-off constraints. It runs on the view as it stands, so that a view
+# written otherwise can be judged.
+$(HANDOFF_DIR)/abstract/$(1).txt: FORCE | $(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(3).lib $(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(1).sdc
 	@test -n "$(STA)" || { echo "sta not found"; exit 1; }
 	mkdir -p $$(@D) $(HANDOFF_DIR)/logs
-	ABSTRACT_LIBS="$$(call handoff_top_libs,$(3)) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib" ABSTRACT_TOP=tests/handoff/lvp_abstract_top.v \
+	ABSTRACT_LIBS="$$(call handoff_top_libs,$(3)) $(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(3).lib" ABSTRACT_TOP=tests/handoff/lvp_abstract_top.v \
 	ABSTRACT_SDC=$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(1).sdc \
 	$(STA) -no_splash -no_init -threads 1 -exit flow/handoff_abstract.tcl > $(HANDOFF_DIR)/logs/abstract_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/abstract_$(1).log; exit 1; }
 	grep -E '^slack ' $(HANDOFF_DIR)/logs/abstract_$(1).log > $$@.new
 	mv $$@.new $$@
 endef
-$(foreach view,$(HANDOFF_TIMING),$(eval $(call handoff_flat,$(view),$(firstword $(subst _, ,$(view))),$(lastword $(subst _, ,$(view))))))
+$(foreach view,$(HANDOFF_CONSTRAINTS),$(eval $(call handoff_flat,$(view),$(firstword $(subst _, ,$(view))),$(lastword $(subst _, ,$(view))))))
 
 # each view against flat timing of the same layout, mode and corner
-abstract-check: $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/abstract/$(view).txt) | $(foreach view,$(HANDOFF_TIMING),$(HANDOFF_DIR)/flat/$(view).txt)
-	python3 scripts/compare_abstract.py --tolerance 2 $(foreach view,$(HANDOFF_TIMING),--view $(view) $(HANDOFF_DIR)/flat/$(view).txt $(HANDOFF_DIR)/abstract/$(view).txt) \
+abstract-check: $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/abstract/$(view).txt) | $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/flat/$(view).txt)
+	python3 scripts/compare_abstract.py --tolerance 2 $(foreach view,$(HANDOFF_CONSTRAINTS),--view $(view) $(HANDOFF_DIR)/flat/$(view).txt $(HANDOFF_DIR)/abstract/$(view).txt) \
 	  > $(HANDOFF_DIR)/abstract_check.txt; \
 	  status=$$?; cat $(HANDOFF_DIR)/abstract_check.txt; exit $$status
