@@ -21,6 +21,7 @@ include tools/flow.mk
 include tools/xcheck.mk
 include scripts/checks.mk
 include tools/handoff.mk
+include scripts/handoff.mk
 
 ifneq ($(wildcard tools/sim.mk),)
 include tools/sim.mk
