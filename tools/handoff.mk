@@ -52,9 +52,11 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(HANDOFF_ODB) flow/handoff_spef.tcl
 # hand-off constraints without their port drivers. With the slow corner
 # loaded beside it, the fast view took the slow corner's clock-to-output, and
 # a driver on the clock ports would be counted into every arc.
+# tools/handoff_views.tcl sets the timer up as sign-off's and then runs
+# flow/handoff_views.tcl.
 # mode_corner, corner
 define handoff_view
-$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: $(HANDOFF_ODB) flow/handoff_views.tcl $(HANDOFF_DIR)/timing/$(DESIGN_NAME)_$(1).sdc \
+$(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: $(HANDOFF_ODB) tools/handoff_views.tcl flow/handoff_views.tcl $(HANDOFF_DIR)/timing/$(DESIGN_NAME)_$(1).sdc \
     $(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef $(call handoff_seq,$(2))
 	$$(call handoff_input,$$<)
 	$$(handoff_tool)
@@ -63,7 +65,7 @@ $(HANDOFF_DIR)/$(DESIGN_NAME)_$(1).lib: $(HANDOFF_ODB) flow/handoff_views.tcl $(
 	VIEW_CORNER=$(2) VIEW_LIBS="$$(call handoff_libs,$(2))" VIEW_ODB=$$< VIEW_THREADS=$$(HANDOFF_THREADS) \
 	VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(2).spef VIEW_SDC=$(HANDOFF_DIR)/timing/$(DESIGN_NAME)_$(1).sdc \
 	VIEW_LIBRARY=$(DESIGN_NAME)_$(1) VIEW_LIB=$$@.new \
-	$$(LAYPNR) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+	$$(LAYPNR) -exit tools/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
 	$$(call handoff_output,$$@.new)
 	grep -q '^/\* generated-by: laypnr' $$@.new || { echo "handoff: $$@.new lacks its first line"; exit 1; }
@@ -75,7 +77,7 @@ $(foreach view,$(HANDOFF_TIMING),$(eval $(call handoff_view,$(view),$(lastword $
 # one view written from other constraints, for experiments and fault tests:
 # make handoff-view VIEW=func_SS VIEW_CONSTRAINTS=FILE
 .PHONY: handoff-view
-handoff-view: $(HANDOFF_ODB) $(call handoff_seq,$(lastword $(subst _, ,$(VIEW))))
+handoff-view: $(HANDOFF_ODB) tools/handoff_views.tcl $(call handoff_seq,$(lastword $(subst _, ,$(VIEW))))
 	@test -n "$(filter $(VIEW),$(HANDOFF_TIMING))" || { echo "handoff-view: VIEW is one of $(HANDOFF_TIMING)"; exit 1; }
 	$(call handoff_input,$(VIEW_CONSTRAINTS))
 	$(call handoff_input,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(lastword $(subst _, ,$(VIEW))).spef)
@@ -84,6 +86,6 @@ handoff-view: $(HANDOFF_ODB) $(call handoff_seq,$(lastword $(subst _, ,$(VIEW)))
 	VIEW_CORNER=$(lastword $(subst _, ,$(VIEW))) VIEW_LIBS="$(call handoff_libs,$(lastword $(subst _, ,$(VIEW))))" VIEW_ODB=$< \
 	VIEW_THREADS=$(HANDOFF_THREADS) VIEW_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(lastword $(subst _, ,$(VIEW))).spef \
 	VIEW_SDC=$(VIEW_CONSTRAINTS) VIEW_LIBRARY=$(DESIGN_NAME)_$(VIEW) VIEW_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(VIEW).lib \
-	$(LAYPNR) -exit flow/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(VIEW)_from_$(notdir $(VIEW_CONSTRAINTS)).log 2>&1 \
+	$(LAYPNR) -exit tools/handoff_views.tcl > $(HANDOFF_DIR)/logs/$(VIEW)_from_$(notdir $(VIEW_CONSTRAINTS)).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/$(VIEW)_from_$(notdir $(VIEW_CONSTRAINTS)).log; exit 1; }
 	$(call handoff_lib_stamp,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(VIEW).lib,$(VIEW_CONSTRAINTS))
