@@ -18,7 +18,8 @@ ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) NUM_CORES=$(ECO_THREADS)
 
 # A layout that meets every check is left as it is, and its own files are
 # copied. Otherwise the changed database, DEF and netlist come from the ECO,
-# and the stream from the flow's merge of them.
+# and the stream from the flow's merge of them. Either way the ECO's flow
+# folder holds them as 6_final, for the clock check.
 $(ECO_OUTPUTS) &: $(ECO_FROM)/6_final.odb flow/eco.tcl $(SDC_FILES) $(FLOW_CONFIG)
 	@test -n "$(LAYPNR)" || { echo "layout tool laypnr not found"; exit 1; }
 	rm -rf $(ECO_DIR)
@@ -30,11 +31,11 @@ $(ECO_OUTPUTS) &: $(ECO_FROM)/6_final.odb flow/eco.tcl $(SDC_FILES) $(FLOW_CONFI
 	grep -E "FLW-099[0-3]" $(ECO_DIR)/eco.log
 	if [ -s $(ECO_RESULTS)/6_final.odb ]; then \
 	  $(ECO_ORFS) do-gds > $(ECO_DIR)/gds.log 2>&1 || { tail -20 $(ECO_DIR)/gds.log; exit 1; }; \
-	  for kind in odb def v gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/$(DESIGN_NAME).$$kind; done; \
 	else \
 	  grep -q "^cells changed: 0$$" $(ECO_DIR)/changes.txt || { echo "eco: no database and no changes"; exit 1; }; \
-	  for kind in odb def v gds; do cp $(ECO_FROM)/6_final.$$kind $(ECO_DIR)/$(DESIGN_NAME).$$kind || exit 1; done; \
+	  for kind in odb def v gds; do cp $(ECO_FROM)/6_final.$$kind $(ECO_RESULTS)/ || exit 1; done; \
 	fi
+	for kind in odb def v gds; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_DIR)/$(DESIGN_NAME).$$kind || exit 1; done
 	head -1 $(ECO_DIR)/changes.txt
 	sed -n 2p $(ECO_DIR)/changes.txt
 
@@ -63,7 +64,7 @@ eco_plant: $(FLOW_RESULTS)/6_final.odb
 eco_planted: eco_plant
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f tools/eco.mk eco \
 	  ECO_FROM=$(PLANT_RESULTS) ECO_DIR=$(PLANT_DIR)/eco
-	grep -q "FLW-0997" $(PLANT_DIR)/plant.log
+	grep -q "FLW-0987" $(PLANT_DIR)/plant.log
 	! grep -q "^cells changed: 0$$" $(PLANT_DIR)/eco/changes.txt
 	@echo "eco_planted: planted misses repaired"
 
