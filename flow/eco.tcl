@@ -115,27 +115,31 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# changed cells
+# changed cells, origins in microns
+proc microns {x y} {
+  set scale [$::block getDbUnitsPerMicron]
+  return [format "%.3f,%.3f" [expr {double($x) / $scale}] [expr {double($y) / $scale}]]
+}
 set cells_after [cell_states]
 set rows {}
 set counts [dict create added 0 removed 0 resized 0 moved 0]
 dict for {name state} $cells_after {
   lassign $state master x y orient
   if {![dict exists $cells_before $name]} {
-    lappend rows [list added $name - $master - "$x $y"]
+    lappend rows [list added $name - $master - [microns $x $y]]
     continue
   }
   lassign [dict get $cells_before $name] old_master old_x old_y old_orient
   if {$master != $old_master} {
-    lappend rows [list resized $name $old_master $master "$old_x $old_y" "$x $y"]
+    lappend rows [list resized $name $old_master $master [microns $old_x $old_y] [microns $x $y]]
   } elseif {[list $x $y $orient] != [list $old_x $old_y $old_orient]} {
-    lappend rows [list moved $name $master $master "$old_x $old_y" "$x $y"]
+    lappend rows [list moved $name $master $master [microns $old_x $old_y] [microns $x $y]]
   }
 }
 dict for {name state} $cells_before {
   if {![dict exists $cells_after $name]} {
     lassign $state master x y
-    lappend rows [list removed $name $master - "$x $y" -]
+    lappend rows [list removed $name $master - [microns $x $y] -]
   }
 }
 
@@ -171,7 +175,26 @@ foreach name [dict keys $touched] {
 utl::info FLW 993 "[llength $rows] cells changed, [dict size $touched] nets touched, $destroyed wires removed."
 
 global_route -end_incremental -congestion_report_file $output/eco_congestion.rpt
-detailed_route -output_drc $output/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+set route_args [list -output_drc $output/eco_route_drc.rpt -droute_end_iter 64 -verbose 1]
+
+# A pin without an access point (DRT-1231) can stop the router on nets that
+# the ECO did not touch. The wires of the nets that the error names are
+# removed, and the route runs once more.
+if {[catch {detailed_route {*}$route_args} message]} {
+  set stuck {}
+  foreach word [regexp -all -inline {[^\s,;:'"()]+} $message] {
+    set net [$block findNet $word]
+    if {$net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend stuck $word
+    }
+  }
+  if {[llength $stuck] == 0} {
+    error $message
+  }
+  utl::warn FLW 989 "Routing stopped on [llength $stuck] nets, which are routed again: [join $stuck { }]"
+  detailed_route {*}$route_args
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
@@ -185,10 +208,10 @@ foreach kind {added removed resized moved} {
   dict set counts $kind [llength [lsearch -all -index 0 $rows $kind]]
 }
 puts $changes "cells changed: [llength $rows] ([join [lmap {kind count} $counts {list $count $kind}] {, }])"
-puts $changes [format "%-8s %-40s %-26s %-26s %-20s %s" change instance master new_master origin new_origin]
+puts $changes [format "%-8s %-40s %-26s %-26s %-18s %s" change instance master new_master origin_um new_origin_um]
 foreach row [lsort -index 0 $rows] {
   lassign $row kind name master new_master origin new_origin
-  puts $changes [format "%-8s %-40s %-26s %-26s %-20s %s" $kind $name $master $new_master $origin $new_origin]
+  puts $changes [format "%-8s %-40s %-26s %-26s %-18s %s" $kind $name $master $new_master $origin $new_origin]
 }
 close $changes
 

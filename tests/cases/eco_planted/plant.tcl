@@ -113,7 +113,7 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
   }
 }
 if {[llength $removed] == 0} {
-  utl::error FLW 995 "No hold path with two hold buffers found."
+  utl::error FLW 985 "No hold path with two hold buffers found."
 }
 foreach name $removed {
   set inst [$block findInst $name]
@@ -123,7 +123,7 @@ foreach name $removed {
 remove_buffers {*}$removed
 foreach name $removed {
   if {[$block findInst $name] != "NULL"} {
-    utl::error FLW 996 "Hold buffer $name was not removed."
+    utl::error FLW 986 "Hold buffer $name was not removed."
   }
 }
 
@@ -153,7 +153,7 @@ set setup [worst_slack max slow]
 set hold [worst_slack min fast]
 puts $planted [format "after: slow setup %.1f ps, fast hold %.1f ps" $setup $hold]
 close $planted
-utl::info FLW 997 [format "Planted: slow setup %.1f ps, fast hold %.1f ps." $setup $hold]
+utl::info FLW 987 [format "Planted: slow setup %.1f ps, fast hold %.1f ps." $setup $hold]
 if {$setup >= 0 || $hold >= 0} {
-  utl::error FLW 998 "The planted layout still meets setup or hold."
+  utl::error FLW 988 "The planted layout still meets setup or hold."
 }
