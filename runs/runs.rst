@@ -54,4 +54,5 @@ Record                         Runs
 ``pd11_outline.rst``           pd11 to pd13: the outline fixed at RTL freeze
 ``so3_signoff.rst``            so3 and so4: every check of the design passed
 ``freeze.rst``                 the RTL freeze and the fixed outline
+``eco1_planted.rst``           eco1 to eco3: the ECO on planted faults and on so4
 =============================  ====================================================
