@@ -90,13 +90,15 @@ Hold is the same in both modes. The ECO's own extraction read setup 9 ps
 worse than sign-off at the slow corner, and fast-corner hold 0.4 ps better.
 The clock tree was left as built, since its cells keep the dont_touch that
 the flow gave them in the database, and the clock check (``make clock_check``
-on the ECO's database) passed. Sign-off's routing check on the ECO's layout
-(``--only routing``, output ``so-eco-routing``, 11 minutes) passed as well.
+on the ECO's database) passed. Sign-off's routing and placement checks on
+the ECO's layout (outputs ``so-eco-routing`` and ``so-eco-layout``) passed as
+well.
 
 .. code-block:: text
 
    PASS  routing      6 of 6 items passed, 674 s
-   figures: wire_length_um=5.6999e+05 Eight
+   figures: wire_length_um=5.6999e+05
+   PASS  placement    4 of 4 items passed, 52 s Eight
 planted cells were left as planted, among them ``_069368_``
 (``NAND2xp33_ASAP7_75t_L``), a size that the flow does not use.
 
@@ -129,8 +131,10 @@ the flow, and the report lists no cell. The run took 12 s.
 Not checked
 -----------
 
-Sign-off's other checks (DRC, placement, equivalence, power and the rest)
-did not run on the ECO's layout, and nor did the project's own checks. The retry
+Sign-off's other checks (equivalence, power, drop and the rest) did not run
+on the ECO's layout, and nor did the project's own checks. Cells whose pins
+the repair swaps would not be listed in the report, although their nets are
+routed again. No pins were swapped in eco1. The retry
 of the detailed route on nets without pin access (DRT-1231) never ran,
 because no run met that error. The stream of eco1 was merged again after the
 sign-off runs, when the scripts had changed only in the report's format. The
