@@ -90,15 +90,17 @@ Hold is the same in both modes. The ECO's own extraction read setup 9 ps
 worse than sign-off at the slow corner, and fast-corner hold 0.4 ps better.
 The clock tree was left as built, since its cells keep the dont_touch that
 the flow gave them in the database, and the clock check (``make clock_check``
-on the ECO's database) passed. Sign-off's routing and placement checks on
-the ECO's layout (outputs ``so-eco-routing`` and ``so-eco-layout``) passed as
-well.
+on the ECO's database) passed. Sign-off's routing, placement and DRC checks
+on the ECO's layout (outputs ``so-eco-routing`` and ``so-eco-layout``, 11 and
+31 minutes) passed as well. The DRC deck ran on 71 of the die's 352 windows,
+as sign-off draws them.
 
 .. code-block:: text
 
    PASS  routing      6 of 6 items passed, 674 s
    figures: wire_length_um=5.6999e+05
-   PASS  placement    4 of 4 items passed, 52 s Eight
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  drc          3 of 3 items passed, 1842 s Eight
 planted cells were left as planted, among them ``_069368_``
 (``NAND2xp33_ASAP7_75t_L``), a size that the flow does not use.
 
