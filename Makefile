@@ -19,7 +19,12 @@ FORCE:
 
 include tools/flow.mk
 include tools/xcheck.mk
+include tools/eco.mk
 include scripts/checks.mk
+
+# the views come from the layout after the ECO, whose flow folder holds it as 6_final
+HANDOFF_RESULTS ?= $(ECO_RESULTS)
+$(addprefix $(ECO_RESULTS)/6_final.,odb def v gds): $(ECO_OUTPUTS) ;
 include tools/handoff.mk
 include scripts/handoff.mk
 
@@ -60,13 +65,15 @@ ci:
 	bash scripts/ci_steps.sh
 
 # The whole sign-off from a clean checkout: every stage to the stream, the
-# sign-off command, then the project's own checks of the routed layout. Each
-# step runs even when one before it fails, and any failure fails the target.
-signoff: gds
+# ECO, the hand-off views, the sign-off command, then the project's own checks
+# of the final layout. Each step runs even when one before it fails, and any
+# failure fails the target.
+signoff: eco handoff
 	status=0; \
 	signoff run signoff/lvp.toml -j $(FLOW_THREADS) || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(FLOW_RESULTS)/6_final.v CHECK_DEF=$(FINAL_DEF) || status=1; \
-	$(MAKE) --no-print-directory clock_check CLOCK_STAGE=6_final || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/$(DESIGN_NAME).v CHECK_DEF=$(ECO_DIR)/$(DESIGN_NAME).def || status=1; \
+	$(MAKE) --no-print-directory abstract-check || status=1; \
+	$(MAKE) --no-print-directory clock_check CLOCK_STAGE=6_final FLOW_WORK=$(ECO_WORK) || status=1; \
 	exit $$status
 
 # power feed points at the bumps, on the routed grid's M9 straps

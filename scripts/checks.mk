@@ -7,9 +7,9 @@ endif
 CHECKS_DIR := build/checks
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# the final layout once it exists, else the placed one
-CHECK_NETLIST ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.v) $(FLOW_RESULTS)/3_5_place.v)
-CHECK_DEF ?= $(firstword $(wildcard $(FLOW_RESULTS)/6_final.def) $(FLOW_RESULTS)/3_5_place_dp.def)
+# the layout after the ECO once it exists, else the routed one, else the placed one
+CHECK_NETLIST ?= $(firstword $(wildcard build/eco/$(DESIGN_NAME).v $(FLOW_RESULTS)/6_final.v) $(FLOW_RESULTS)/3_5_place.v)
+CHECK_DEF ?= $(firstword $(wildcard build/eco/$(DESIGN_NAME).def $(FLOW_RESULTS)/6_final.def) $(FLOW_RESULTS)/3_5_place_dp.def)
 CHECK_FLOORPLAN_LOG ?= $(FLOW_LOGS)/2_1_floorplan.log
 CHECK_MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
@@ -52,3 +52,10 @@ own-checks:
 	done; \
 	printf "$$summary"; \
 	exit $$status
+
+# hold buffers of the final layout by the class of endpoint they serve
+.PHONY: hold-buffers
+hold-buffers:
+	openroad -python -exit scripts/hold_buffers.py --def $(CHECK_DEF) \
+	  $(foreach lef,$(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,--lef $(lef)) $(CHECK_MACRO_LEFS)

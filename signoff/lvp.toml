@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/lvp.v"
-def = "build/flow/results/asap7/lvp/base/6_final.def"
-gds = "build/flow/results/asap7/lvp/base/6_final.gds"
+def = "build/eco/lvp.def"
+gds = "build/eco/lvp.gds"
 
 # memories
 [[macro]]
@@ -84,6 +84,89 @@ reason = "request and acknowledge of the free-running loop between pclk and clk,
 scheme = "qualified"
 from = ["u_ctrl_sync.held_word", "u_ctrl_sync.core_snapshot"]
 reason = "the control word is held while the request is up and is taken on the synchronised request. The counter snapshot is held while the acknowledge is up and is taken through a clock gate that the synchronised acknowledge enables."
+
+# hand-off views, equal to the ones just built from the final layout
+[[rebuilt]]
+committed = "handoff/lvp.lef"
+built = "build/handoff/lvp.lef"
+
+[[rebuilt]]
+committed = "handoff/lvp_func_*.lib"
+built = "build/handoff/lvp_func_*.lib"
+
+[[rebuilt]]
+committed = "handoff/constraints/lvp_*.sdc"
+built = "build/handoff/constraints/lvp_*.sdc"
+
+# own checks, each seen to fail on a bad input
+[[fault]]
+name = "macro_in_keep_out"
+build = "make -f tests/faults/faults.mk macro-in-keep-out"
+command = "make -f tests/faults/faults.mk floorplan-check"
+says = "FAIL  keep-out: 1 cells or macros inside"
+needs = ["build/eco/lvp.def"]
+
+[[fault]]
+name = "pin_on_south_edge"
+build = "make -f tests/faults/faults.mk pin-on-south-edge"
+command = "make -f tests/faults/faults.mk floorplan-check"
+says = "FAIL  pins: 1488 signal pins placed, 1 on a wrong edge or layer"
+needs = ["build/eco/lvp.def"]
+
+[[fault]]
+name = "swap_scan_inputs"
+build = "make -f tests/faults/faults.mk swap-scan-inputs"
+command = "make -f tests/faults/faults.mk scan-shift"
+says = "at no delay (broken"
+needs = ["build/eco/lvp.v", "build/flow/reports/asap7/lvp/base/3_1_scan_chains.txt"]
+
+[[fault]]
+name = "late_bank"
+patch = "tests/faults/late_bank.patch"
+command = "make latency-check"
+says = "cycles, not exactly 7"
+
+[[fault]]
+name = "slvt_share"
+build = "make -f tests/faults/faults.mk slvt-share"
+command = "make -f tests/faults/faults.mk vt-check"
+says = "is above the specification's 35%"
+needs = ["build/eco/lvp.def"]
+
+[[fault]]
+name = "extra_cells"
+build = "make -f tests/faults/faults.mk extra-cells"
+command = "make -f tests/faults/faults.mk utilisation-check"
+says = "points off the plan's 53%"
+needs = ["build/eco/lvp.def", "build/flow/logs/asap7/lvp/base/2_1_floorplan.log"]
+
+[[fault]]
+name = "handoff_lef_size"
+build = "python3 tests/faults/handoff_lef_size.py build/handoff/lvp.lef"
+command = "make handoff-check"
+says = "DEF die"
+needs = ["build/handoff/lvp.lef", "build/handoff/lvp.v", "build/handoff/lvp.gds", "build/handoff/lvp_SS.spef", "build/handoff/lvp_TT.spef", "build/handoff/lvp_FF.spef", "build/handoff/lvp_func_SS.lib", "build/handoff/lvp_func_TT.lib", "build/handoff/lvp_func_FF.lib", "build/eco/flow/results/asap7/lvp/base/6_final.def"]
+
+[[fault]]
+name = "handoff_lef_pin"
+build = "python3 tests/faults/handoff_lef_pin.py build/handoff/lvp.lef"
+command = "make handoff-check"
+says = "DEF pin scan_en has no pin"
+needs = ["build/handoff/lvp.lef", "build/handoff/lvp.v", "build/handoff/lvp.gds", "build/handoff/lvp_SS.spef", "build/handoff/lvp_TT.spef", "build/handoff/lvp_FF.spef", "build/handoff/lvp_func_SS.lib", "build/handoff/lvp_func_TT.lib", "build/handoff/lvp_func_FF.lib", "build/eco/flow/results/asap7/lvp/base/6_final.def"]
+
+[[fault]]
+name = "handoff_view_corner"
+build = "bash tests/faults/handoff_view_corner.sh"
+command = "make abstract-check"
+says = "FAIL func_SS: disp input setup"
+needs = ["build/handoff/lvp_func_SS.lib", "build/handoff/lvp_func_TT.lib", "build/handoff/lvp_func_FF.lib"]
+
+[[fault]]
+name = "handoff_sdc_mean"
+build = "python3 tests/faults/handoff_sdc_mean.py build/handoff/constraints/lvp_func_SS.sdc"
+command = "make abstract-check"
+says = "FAIL func_SS: disp input setup"
+needs = ["build/handoff/lvp_func_SS.lib", "build/handoff/lvp_func_TT.lib", "build/handoff/lvp_func_FF.lib"]
 
 # static drop
 [power]

@@ -3,7 +3,7 @@
 # project, because each fault target damages the layout files in place
 
 # the routed layout that the own checks read (.def and .v)
-FAULT_LAYOUT ?= build/flow/results/asap7/lvp/base/6_final
+FAULT_LAYOUT ?= build/eco/lvp
 FAULT_DEF := $(FAULT_LAYOUT).def
 FAULT_NETLIST := $(FAULT_LAYOUT).v
 
