@@ -26,24 +26,24 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 }
 
-# M8 runs along the rails. Each strap lies halfway between two rails and is
-# narrow enough that the stacks of both rails pass beside it. M9 carries the
-# current north and south, and M8 carries it east and west, joins the M9
-# straps and feeds the macros. A pair of M8 straps every 1.08 um, in every
-# other gap between rails, holds the static drop far from the bumps: with one
-# pair every 5.4 um the west bank column dropped 36.6 mV on VSS, 40 um from its
-# nearest bump column. A pair in every gap took too many M6 tracks over the
-# bank columns with the stacks from the macros' M5 straps.
-add_pdn_stripe -grid core -layer M8 -width 0.08 -spacing 0.46 -pitch 1.08 -offset 0.135
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 1.5 -pitch 5.4 -offset 0.75
+# The mesh takes about 50 mA a rail from bumps 50 um apart, within 15 of the
+# 21 mV allowed. An M8 strap must not cover a rail, since the grid builder
+# takes even a strap of the rail's own net as an obstruction to the rail's
+# stack. Each strap therefore fills the gap between two rails.
+add_pdn_stripe -grid core -layer M8 -width 0.13 -spacing 0.14 -pitch 0.54 -offset 0.135
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.25 -pitch 8.1 -offset 0.9
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# One cut per via in the stacks from the rails keeps most tracks of M3 to M7
-# under the straps open.
-add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
+# one cut and minimum pads in the rail stacks
+add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7 M8} -ongrid {M3 M4 M5 M6 M7}
 
-# bank macros: M5 straps over the M4 supply pins, stacked up to M8
+# bank macros: M5 straps over the M4 supply pins, stacked to M8
+# The macro grid's M8 straps replace the core's over each macro, so that the
+# stacks stand every 2.16 um along an M5 strap and leave the M6 tracks over
+# the macros to the wires that cross them.
 define_pdn_grid -name macro -voltage_domains CORE -macro -default -halo 1.0
-add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.96 -pitch 2.16 -offset 1.08
+add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 3.88 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid macro -layer M8 -width 0.4 -spacing 0.68 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macro -layers {M4 M5}
-add_pdn_connect -grid macro -layers {M5 M8} -max_rows 1 -max_columns 1
+add_pdn_connect -grid macro -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid macro -layers {M5 M8} -max_rows 1 -max_columns 1 -min_width_layers {M6 M7} -ongrid {M6 M7}
