@@ -24,6 +24,13 @@ foreach blockage [$block getBlockages] {
   lappend ::grid_clearances [odb::dbObstruction_create $block $m8 \
     [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+
+  # No M9 strap runs through the keep-out's columns. Stacks there took the
+  # tracks of the wires that pass the keep-out on its north and south sides,
+  # and the rails there are fed from the straps on either side, 32 um apart.
+  set core [$block getCoreArea]
+  lappend ::grid_clearances [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] \
+    [$box xMin] [$core yMin] [$box xMax] [$core yMax]]
 }
 
 # The mesh takes about 50 mA a rail from bumps 50 um apart, within 15 of the
@@ -31,7 +38,7 @@ foreach blockage [$block getBlockages] {
 # takes even a strap of the rail's own net as an obstruction to the rail's
 # stack. Each strap therefore fills the gap between two rails.
 add_pdn_stripe -grid core -layer M8 -width 0.13 -spacing 0.14 -pitch 0.54 -offset 0.135
-add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 2.25 -pitch 8.1 -offset 0.9
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 3.35
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # one cut and minimum pads in the rail stacks

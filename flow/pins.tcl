@@ -112,7 +112,15 @@ for {set slot 0} {$slot < 3} {incr slot} {
     lappend south {*}[slot_bits $buses $bus $slot 3]
   }
 }
-place_edge south $south $centre_x0 $centre_x1 {M5 M7} $die_x1 $die_y1
+# Wires from pins below the keep-out turn along its south edge and crowd it,
+# so the south pins leave out the stretch below it.
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+set gap_x0 [expr {double([$keepout xMin]) / $microns - 2}]
+set gap_x1 [expr {double([$keepout xMax]) / $microns + 2}]
+set west_share [expr {($gap_x0 - $centre_x0) / ($gap_x0 - $centre_x0 + $centre_x1 - $gap_x1)}]
+set split [expr {round([llength $south] * $west_share)}]
+place_edge south [lrange $south 0 [expr {$split - 1}]] $centre_x0 $gap_x0 {M5 M7} $die_x1 $die_y1
+place_edge south [lrange $south $split end] $gap_x1 $centre_x1 {M5 M7} $die_x1 $die_y1
 
 # west, from the south: scan chains in chain order, clocks and resets, APB
 set west {}
