@@ -502,31 +502,63 @@ to M4, so wires cross them on M5 to M7.
 Power grid and IR drop
 ----------------------
 
-Standard-cell rails are on M1 and M2. The mesh is on M8 and M9 only, joined to
-the rails by via stacks, and each macro's M4 supply pins are joined by short M5
-straps inside its outline. The core grid above the block is modelled as feed
-points on M9 at the bump pitch given in the integration notes. The IR-drop
-limit of 3% per rail is this block's share, measured from those feed points.
-The core's own grid above them has a share of its own.
+Standard-cell rails are on M1 and M2. The mesh is on M8 and M9, joined to the
+rails by single-cut via stacks. Each macro's M4 supply pins are joined by M5
+straps inside its outline, stacked to the M8 straps that run over it. The core grid above the block is modelled as feed points on M9
+at the bumps given in the integration notes, 50 um apart for each rail. The
+IR-drop limit of 3% per rail, 21 mV at the typical 0.7 V that sign-off uses,
+is this block's share, measured from those points.
 
-The limit is 21 mV on VDD and 21 mV on VSS, at the typical 0.7 V that sign-off
-uses. The requirements estimate 1.5 mW per value macro and 0.9 mW per metadata
-macro. The macros' Liberty views give about 2.5 mW each at 900 MHz (clock pin
-energy and leakage), and sign-off takes that figure, so the grid is sized for
-it. The 16 macros then draw about 40 mW, 57 mA at 0.7 V. Each bank tile draws
-about 5 mW (7.1 mA) on 1,600 um2, the densest load of the block. The
-standard-cell power comes from the activity of the workload run and is added at
-the first power report.
+The grid is sized for 35 mW, 50 mA a rail. Sign-off run so4 measured 29.2 mW,
+17.9 mW of it in the macros, and the drop analysis adds 0.6 mW to each value
+macro and 0.1 mW to each metadata macro (5.6 mW), so that every macro carries
+at least the figure of the requirements.
 
-The drop is shared out as 7 mV in the M8 and M9 mesh, 7 mV in the via stacks
-and 7 mV in the straps, macro pins and rails. A single-cut stack from M8 to an
-M4 macro pin has about 40 ohm in the platform's extraction settings, so each
-tile needs about 40 stacks on each rail to pass 7.1 mA within 7 mV. The M8 and
-M9 strap pitch is set so that the mesh drop from the nearest feed points to the
-bank columns stays within its 7 mV. The strap pitch and via density are then
-fixed from the first power and drop report. Each bank's macro clock is gated
-when neither a lookup nor a write holds the bank, which lowers the average
-power but not the figure the grid is sized for.
+=====================  =============  ================  ===========  ==========
+Load                   Power          Current a rail    Area         Density
+=====================  =============  ================  ===========  ==========
+standard cells         11.3 mW        16 mA             23,600 um2   0.7 A/mm2
+value macro, each      about 1.9 mW   2.7 mA            702 um2      3.9 A/mm2
+metadata macro, each   about 1.0 mW   1.5 mA            375 um2      4.0 A/mm2
+=====================  =============  ================  ===========  ==========
+
+The 21 mV are shared out as 13 mV in the mesh from the feed points, 3 mV in
+the rail stacks and rails, 2 mV in the macros' stacks, straps and pins, and
+3 mV of margin.
+
+Mesh. Sign-off takes 0.401 ohm a square for M8 and 0.4 for M9. M9 runs
+north and south, 1.8 um wide every 10.8 um for each rail, which is 2.4 ohm a
+square. Below 1.805 um a strap takes single cuts from below. At this pitch and
+offset every macro and every channel between macros lies under a strap of
+each rail. M8 runs along the rails, 0.13 um wide in every gap between
+two rails, VSS and VDD in turn, which is 1.67 ohm a square east and west. A
+strap must not cover a rail, since the grid builder then makes no stack for
+that rail, so 0.13 um is the widest that keeps clear of the stacks' M8 pads.
+A resistor model of one rail's M8 and M9 straps, fed at its bumps and loaded
+as in the table, gives 12.9 mV on VSS at the south-west corner, 50 um in x
+and y from the nearest VSS bump, and 7.2 mV on VDD. The earlier grid (M8
+0.08 um every 1.08 um, M9 1.2 um every 5.4 um) gives 23.6 mV in the same
+model.
+
+Stacks. A rail meets an M9 strap of its net every 10.8 um, and takes one
+stack of single cuts (V2 to V8) there, about 80 ohm in the platform's
+extraction settings. Each stack carries about 4 uA, 0.3 mV, and the rail
+between stacks (M1 and M2, about 28 ohm/um) adds 0.15 mV. No M9 strap runs
+through the columns of the monitor keep-out, whose stacks took the tracks of
+the wires that pass it. The rails there have stacks 32 um apart on VDD and
+43 um apart on VSS, which adds up to 2.4 mV close to the bumps, where the
+mesh drops little. The stacks' pads on M3 to M7 are kept to the minimum size.
+
+Macros. Each M5 strap meets an M8 strap of its net every 0.54 um and takes
+one stack there. A value macro has two M5 straps a rail (156 stacks) and a
+metadata macro one (78 stacks). A single-cut stack from M5 to M8 has about
+28 ohm, so the stacks drop about 0.5 mV in either macro, and the M4 pins and
+M5 straps add under 1 mV. M8 straps of the macros' own, every 2.16 um, would
+take fewer M6 tracks over the macros, but they cut the core's M8 at every
+macro, and the drop then passed 5% in the channels between the macros.
+Each bank's macro clock is gated when neither a lookup nor a write holds the
+bank, which lowers the average power but not the figure the grid is sized
+for.
 
 Scan
 ----

@@ -33,8 +33,8 @@ foreach blockage [$block getBlockages] {
     [$box xMin] [$core yMin] [$box xMax] [$core yMax]]
 }
 
-# The mesh takes about 50 mA a rail from bumps 50 um apart, within 15 of the
-# 21 mV allowed. An M8 strap must not cover a rail, since the grid builder
+# The mesh carries about 50 mA a rail from bumps 50 um apart within 21 mV,
+# as budgeted in the specification. An M8 strap must not cover a rail, since the grid builder
 # takes even a strap of the rail's own net as an obstruction to the rail's
 # stack. Each strap therefore fills the gap between two rails.
 add_pdn_stripe -grid core -layer M8 -width 0.13 -spacing 0.14 -pitch 0.54 -offset 0.135
@@ -42,15 +42,10 @@ add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # one cut and minimum pads in the rail stacks
-add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7 M8} -ongrid {M3 M4 M5 M6 M7}
+add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width_layers {M3 M4 M5 M6 M7 M8}
 
-# bank macros: M5 straps over the M4 supply pins, stacked to M8
-# The macro grid's M8 straps replace the core's over each macro, so that the
-# stacks stand every 2.16 um along an M5 strap and leave the M6 tracks over
-# the macros to the wires that cross them.
+# bank macros: M5 straps over the M4 supply pins, stacked to the core's M8
 define_pdn_grid -name macro -voltage_domains CORE -macro -default -halo 1.0
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 3.88 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid macro -layer M8 -width 0.4 -spacing 0.68 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid macro -layers {M4 M5}
-add_pdn_connect -grid macro -layers {M8 M9} -cut_pitch 0.114
 add_pdn_connect -grid macro -layers {M5 M8} -max_rows 1 -max_columns 1 -min_width_layers {M6 M7} -ongrid {M6 M7}

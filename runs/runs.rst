@@ -31,10 +31,20 @@ pd12    GDS                     +117.6     0      +8.8       82        router 0,
 pd13    GDS                     +119.7     0      +8.3       74        router 0, check_drc 0            17,414 um2, 53 % of core   uncommitted tree
 so3     sign-off of pd13        +125.8     0      +8.0       --        routing 0, DRC 0                 cells 8,636 um2, 52.9 %    uncommitted tree
 so4     so3 again, recorded     +125.8     0      +8.0       --        routing 0, DRC 0                 cells 8,636 um2, 52.9 %    uncommitted tree
+pd20    global routing          not read   --     not read   735       --                               not recorded               uncommitted tree
+pd21    global routing          not read   --     not read   513       --                               not recorded               uncommitted tree
+pd22    global routing          not read   --     not read   105       --                               not recorded               uncommitted tree
+pd23    global routing          not read   --     not read   69        --                               not recorded               uncommitted tree
+pd24    global routing          not read   --     not read   30        --                               not recorded               uncommitted tree
+pd25    global routing          not read   --     not read   35        --                               not recorded               uncommitted tree
+pd26    global routing          not read   --     not read   23        --                               not recorded               uncommitted tree
+pd27    final report            +133.1     0      +8.5       10        router 0, final check 216        not recorded               uncommitted tree
+pd28    global routing          not read   --     not read   344       --                               not recorded               uncommitted tree
+pd29    final report            +156.2     0      +8.6       34        router 0, final check 0          not recorded               uncommitted tree
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
-Run ir10 ran only the power and drop checks of the sign-off command on the
-layout of pd10. The design area is the flow's (cells, taps and macros) with
+Runs ir10, ir27 and ir29 ran only the power and drop checks of the sign-off
+command, on the layouts of pd10, pd27 and pd29. The design area is the flow's (cells, taps and macros) with
 its utilisation of the core, and for so2 and so3 the cell area and
 utilisation of the sign-off command.
 
@@ -54,4 +64,5 @@ Record                         Runs
 ``pd11_outline.rst``           pd11 to pd13: the outline fixed at RTL freeze
 ``so3_signoff.rst``            so3 and so4: every check of the design passed
 ``freeze.rst``                 the RTL freeze and the fixed outline
+``pd20_power_grid.rst``        pd20 to pd29, ir27, ir29: a grid from the current
 =============================  ====================================================

@@ -1,0 +1,3 @@
+module stack_case (input a, output y);
+  INVx1_ASAP7_75t_L u_inv (.A(a), .Y(y));
+endmodule
