@@ -524,7 +524,8 @@ metadata macro, each   about 1.0 mW   1.5 mA            375 um2      4.0 A/mm2
 
 The 21 mV are shared out as 13 mV in the mesh from the feed points, 3 mV in
 the rail stacks and rails, 2 mV in the macros' stacks, straps and pins, and
-3 mV of margin.
+3 mV of margin. The sign-off command's drop analysis of layout run pd30
+read 9.7 mV on VDD and 12.6 mV on VSS at 35.1 mW.
 
 Mesh. Sign-off takes 0.401 ohm a square for M8 and 0.4 for M9. M9 runs
 north and south, 1.8 um wide every 10.8 um for each rail, which is 2.4 ohm a
@@ -544,10 +545,9 @@ Stacks. A rail meets an M9 strap of its net every 10.8 um, and takes one
 stack of single cuts (V2 to V8) there, about 80 ohm in the platform's
 extraction settings. Each stack carries about 4 uA, 0.3 mV, and the rail
 between stacks (M1 and M2, about 28 ohm/um) adds 0.15 mV. No M9 strap runs
-through the columns of the monitor keep-out, whose stacks took the tracks of
-the wires that pass it. The rails there have stacks 32 um apart on VDD and
-43 um apart on VSS, which adds up to 2.4 mV close to the bumps, where the
-mesh drops little. The stacks' pads on M3 to M7 are kept to the minimum size.
+through the columns of the monitor keep-out within 12 um of it, where the
+stacks took the tracks of the wires that pass it. The rails there have stacks
+32 um apart on VDD and 43 um apart on VSS, which adds up to 2.4 mV. The stacks' pads on M3 to M7 are kept to the minimum size.
 
 Macros. Each M5 strap meets an M8 strap of its net every 0.54 um and takes
 one stack there. A value macro has two M5 straps a rail (156 stacks) and a

@@ -17,6 +17,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 # straps beside it would break the same rule.
 set block [ord::get_db_block]
 set m8 [[ord::get_db_tech] findLayer M8]
+set m9 [[ord::get_db_tech] findLayer M9]
 set clearance [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
 set ::grid_clearances {}
 foreach blockage [$block getBlockages] {
@@ -25,18 +26,19 @@ foreach blockage [$block getBlockages] {
     [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
     [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
 
-  # No M9 strap runs through the keep-out's columns. Stacks there took the
-  # tracks of the wires that pass the keep-out on its north and south sides,
-  # and the rails there are fed from the straps on either side, 32 um apart.
-  set core [$block getCoreArea]
-  lappend ::grid_clearances [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M9] \
-    [$box xMin] [$core yMin] [$box xMax] [$core yMax]]
+  # No M9 strap runs through the keep-out's columns within 12 um of it.
+  # Stacks there took the tracks of the wires that pass the keep-out on its
+  # north and south sides, and the rails there are fed from the straps on
+  # either side, 32 um apart.
+  set band [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+  lappend ::grid_clearances [odb::dbObstruction_create $block $m9 \
+    [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [expr {[$box yMax] + $band}]]
 }
 
-# The mesh carries about 50 mA a rail from bumps 50 um apart within 21 mV,
-# as budgeted in the specification. An M8 strap must not cover a rail, since the grid builder
-# takes even a strap of the rail's own net as an obstruction to the rail's
-# stack. Each strap therefore fills the gap between two rails.
+# The mesh carries about 50 mA a rail from bumps 50 um apart within 21 mV.
+# An M8 strap must not cover a rail, since the grid builder takes even a strap
+# of the rail's own net as an obstruction to the rail's stack. Each strap
+# therefore fills the gap between two rails.
 add_pdn_stripe -grid core -layer M8 -width 0.13 -spacing 0.14 -pitch 0.54 -offset 0.135
 add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 3.6 -pitch 10.8 -offset 3.35
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -1,4 +1,4 @@
-Runs pd20 to pd29: a power grid from the current budget
+Runs pd20 to pd30: a power grid from the current budget
 =======================================================
 
 The grid of run pd13 had M8 straps 0.08 um wide, a pair every 1.08 um, and
@@ -6,8 +6,8 @@ M9 straps 1.2 um wide every 5.4 um. Global routing of pd13 overflowed by 74
 tracks with M6 and M7 kept at reductions of 0.1 and 0.15, and the mesh model
 of these runs (``pd20_mesh.py``) puts its drop at 23.6 mV on VSS once the
 macro power of the drop analysis is added, over the 21 mV limit. Runs pd20 to
-pd29 rebuilt the grid from the budget in the specification's power grid
-section and took the global routing overflow from there.
+pd30 rebuilt the grid from the budget in the specification's power grid
+section and brought the global routing overflow down from there.
 
 Why wide M8 straps did not build
 --------------------------------
@@ -49,17 +49,17 @@ Grid
 ----
 
 =====================  ===========================  ==================================
-Part                   pd13                         pd29
+Part                   pd13                         pd30
 =====================  ===========================  ==================================
 M8 (per rail)          0.08 um every 1.08 um        0.13 um every 0.54 um
-M9 (per rail)          1.2 um every 5.4 um          1.8 um every 10.8 um, none through
-                                                    the keep-out's columns
+M9 (per rail)          1.2 um every 5.4 um          1.8 um every 10.8 um, none in the
+                                                    keep-out's columns within 12 um
 rail stacks            pads as wide as M9           minimum pads
 macro M5 straps        0.12 um every 2.16 um        0.12 um, 2 a rail (value), 1
                                                     (metadata)
 macro stacks           M5 to M8, one cut            M5 to M8, one cut, minimum pads
                                                     on M6 and M7, on the M6 tracks
-stacks from rails      7,850 (VDD)                  3,316 (VDD)
+stacks from rails      7,850 (VDD)                  3,698 (VDD)
 =====================  ===========================  ==================================
 
 Global routing
@@ -84,6 +84,7 @@ pd27  no M9 through the keep-out's columns     2    0    2    1    5     0    10
 pd28  core M8 over the macros again, rail      1    2    1    2    338   0    344
       stacks off the tracks
 pd29  pd28 with M6 at 0.1                      0    0    0    1    33    0    34
+pd30  M9 left out near the keep-out only       0    0    0    1    15    0    16
 ====  =======================================  ===  ===  ===  ===  ====  ===  =====
 
 Run pd14 is the baseline of the new outline, on the old grid. In pd20 and
@@ -102,14 +103,20 @@ tracks, the stack's two vias met M5 off-centre and left an L-shaped pad. Its
 drop failed (below). Both changes were taken back in pd28, which put the
 overflow back over the west inner metadata macros. Run pd29 keeps M6 at a
 reduction of 0.1, the exception that pd4 introduced, with M7 back at the
-platform's 0.25. Its 34 tracks lie over the same three macros, all with free
-tracks, and detailed routing ended with no violation.
+platform's 0.25. Its 34 tracks lay over the same three macros. Run pd30
+leaves out the M9 straps only within 12 um of the keep-out, so that the VSS
+bumps at x = 150 um again land on a strap at 145.9 um (pd29 moved them 17.5 um
+east). Its 16 tracks all have free tracks, and detailed routing ended with no
+violation. Thirteen of them lie over the metadata macros of banks 2 and 3, on
+the gcell columns of their two M5 straps (x 70.1 to 71.3 and 74.1 to
+75.2 um), where each stack's M6 pad takes tracks from the crossing wires, two
+at the keep-out's top corners and one between banks 2 and 3.
 
 .. code-block:: text
 
-   M6              778957        191834           24.63%             1 /  0 / 33
-   Total          4440966       1004543           22.62%             1 /  1 / 34
-   [INFO GRT-9010] 30 gcell edges exceed the adjusted capacity by 30 tracks; all have free tracks.
+   M6              774157        190159           24.56%             1 /  0 / 15
+   Total          4427626       1007813           22.76%             1 /  1 / 16
+   Horizontal capacity:4 usage:5 = (74.1000, 118.5600) - (74.6700, 119.1300)
 
 Two other tries failed before global routing. A ring of 50% placement
 blockage around the keep-out stopped detailed placement, whose check counts
@@ -121,14 +128,15 @@ Static drop
 -----------
 
 The sign-off command's power and drop checks ran on the routed layouts of
-pd27 (run ir27) and pd29 (run ir29), after ``make power_sources``, with the
-added macro power.
+pd27, pd29 and pd30 (runs ir27, ir29 and ir30), each after
+``make power_sources``, with the added macro power.
 
 ======  ===========  ===============================================  ===============================================
 Run     Power        VDD                                              VSS
 ======  ===========  ===============================================  ===============================================
 ir27    34.89 mW     4.54 %, 31.8 mV at bank 5's metadata macro       5.32 %, 37.2 mV at bank 0's value macro
 ir29    35.10 mW     1.73 %, 12.1 mV at (147.9, 149.3) um             2.37 %, 16.6 mV at (146.3, 118.8) um
+ir30    35.08 mW     1.38 %, 9.68 mV at (200.0, 147.2) um             1.80 %, 12.6 mV at (149.5, 78.8) um
 ======  ===========  ===============================================  ===============================================
 
 In pd27 the core's M8 straps stopped at every macro, and the macros' own M8
@@ -147,20 +155,34 @@ and the VSS bumps at x = 150 um are fed 17.5 um east, on the strap at
    "text": "1.7254 % (at most 3), 12.1 mV at u_lookup.lookup_pc[109]$_DFF_P_ (147.933, 149.31)"
    "text": "2.371 % (at most 3), 16.6 mV at clkbuf_leaf_111_clk (146.286, 118.8)"
 
+Run pd30 keeps the M9 straps outside the keep-out's bands and feeds those bumps
+on their own strap again. Its worst VSS cell lies at the keep-out's top edge
+and its worst VDD cell at the top of the east channel, 42 um east of the last
+VDD bump column.
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 827 s
+   "text": "1.3833 % (at most 3), 9.68 mV at clkbuf_leaf_0__011529_ (199.962, 147.15)"
+   "text": "1.7996 % (at most 3), 12.6 mV at clkbuf_6_30__f_clk (149.526, 78.84)"
+
 Timing
 ------
 
-================  ==========  ==========  ==========  ==========
-Figure (6_final)  pd13        pd14        pd27        pd29
-================  ==========  ==========  ==========  ==========
-Setup, slow       +119.7 ps   +102.6 ps   +133.1 ps   +156.2 ps
-Hold, fast        +8.3 ps     +9.3 ps     +8.5 ps     +8.6 ps
-Router markers    0           0           216         0
-================  ==========  ==========  ==========  ==========
+================  ==========  ==========  ==========  ==========  ==========
+Figure (6_final)  pd13        pd14        pd27        pd29        pd30
+================  ==========  ==========  ==========  ==========  ==========
+Setup, slow       +119.7 ps   +102.6 ps   +133.1 ps   +156.2 ps   +125.6 ps
+Hold, fast        +8.3 ps     +9.3 ps     +8.5 ps     +8.6 ps     +9.9 ps
+Router markers    0           0           216         0           0
+================  ==========  ==========  ==========  ==========  ==========
+
+The figures are the flow's final report (extracted wires, 6_final). Run pd30
+reads +115.9 ps and +10.0 ps at global routing.
 
 Unchecked
 ---------
 
 The routing, grid and DRC checks of the sign-off command were not run on
-pd29. The mesh model leaves out the stacks, rails and macro pins, which the
+pd29 or pd30, and no GDS was streamed. The mesh model leaves out the stacks, rails and macro pins, which the
 specification budgets by hand.

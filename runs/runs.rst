@@ -41,10 +41,11 @@ pd26    global routing          not read   --     not read   23        --       
 pd27    final report            +133.1     0      +8.5       10        router 0, final check 216        not recorded               uncommitted tree
 pd28    global routing          not read   --     not read   344       --                               not recorded               uncommitted tree
 pd29    final report            +156.2     0      +8.6       34        router 0, final check 0          not recorded               uncommitted tree
+pd30    final report            +125.6     0      +9.9       16        router 0, final check 0          not recorded               uncommitted tree
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
-Runs ir10, ir27 and ir29 ran only the power and drop checks of the sign-off
-command, on the layouts of pd10, pd27 and pd29. The design area is the flow's (cells, taps and macros) with
+Runs ir10, ir27, ir29 and ir30 ran only the power and drop checks of the
+sign-off command, on the layouts of pd10, pd27, pd29 and pd30. The design area is the flow's (cells, taps and macros) with
 its utilisation of the core, and for so2 and so3 the cell area and
 utilisation of the sign-off command.
 
@@ -64,5 +65,5 @@ Record                         Runs
 ``pd11_outline.rst``           pd11 to pd13: the outline fixed at RTL freeze
 ``so3_signoff.rst``            so3 and so4: every check of the design passed
 ``freeze.rst``                 the RTL freeze and the fixed outline
-``pd20_power_grid.rst``        pd20 to pd29, ir27, ir29: a grid from the current
+``pd20_power_grid.rst``        pd20 to pd30, ir27, ir29, ir30: the current budget
 =============================  ====================================================
