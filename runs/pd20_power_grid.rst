@@ -183,6 +183,7 @@ reads +115.9 ps and +10.0 ps at global routing.
 Unchecked
 ---------
 
-The routing, grid and DRC checks of the sign-off command were not run on
-pd29 or pd30, and no GDS was streamed. The mesh model leaves out the stacks, rails and macro pins, which the
+The sign-off command's grid and routing checks passed on pd30 (run rt30, in
+231 and 377 s, no router marker, opens or shorts). Its DRC was not run, since
+no GDS was streamed, and nothing but power and drop was run on pd27 and pd29. The mesh model leaves out the stacks, rails and macro pins, which the
 specification budgets by hand.

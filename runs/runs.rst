@@ -45,7 +45,8 @@ pd30    final report            +125.6     0      +9.9       16        router 0,
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir27, ir29 and ir30 ran only the power and drop checks of the
-sign-off command, on the layouts of pd10, pd27, pd29 and pd30. The design area is the flow's (cells, taps and macros) with
+sign-off command, on the layouts of pd10, pd27, pd29 and pd30, and run rt30
+only its grid and routing checks, on pd30. The design area is the flow's (cells, taps and macros) with
 its utilisation of the core, and for so2 and so3 the cell area and
 utilisation of the sign-off command.
 
