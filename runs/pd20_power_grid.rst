@@ -185,5 +185,7 @@ Unchecked
 
 The sign-off command's grid and routing checks passed on pd30 (run rt30, in
 231 and 377 s, no router marker, opens or shorts). Its DRC was not run, since
-no GDS was streamed, and nothing but power and drop was run on pd27 and pd29. The mesh model leaves out the stacks, rails and macro pins, which the
-specification budgets by hand.
+no GDS was streamed, and nothing but power and drop was run on pd27 and pd29.
+The mesh model leaves out the stacks, rails and macro pins, which the
+specification budgets by hand. Global routing still ends with 16 tracks of
+overflow, and M6 still keeps a reduction of 0.1.
