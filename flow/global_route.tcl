@@ -1,6 +1,6 @@
-# The macros block M1 to M4, and their supply straps take part of M5, so the
-# east-west wires over the bank columns and around the keep-out have M6 alone.
-# The first global routes overflowed there. M6 and M7 keep more of their
-# tracks than the platform's flat reduction of 0.25 leaves them.
+# The metadata macros of the west inner column block M1 to M4, so the wires
+# from the channel beside them to the centre cross them on M6 alone. All
+# overflow at the platform's reduction of 0.25 lay over these macros, where no
+# pin needs access room, so M6 keeps more of its tracks. M7 and the lower
+# layers keep the platform's reduction.
 set_global_routing_layer_adjustment M6 0.1
-set_global_routing_layer_adjustment M7 0.15

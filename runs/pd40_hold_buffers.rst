@@ -1,4 +1,4 @@
-Runs pd30 to pd39: hold buffers by cause
+Runs pd40 to pd49: hold buffers by cause
 ========================================
 
 The layout of sign-off run so4 holds 4,589 buffers of the hold repair (the
@@ -40,18 +40,18 @@ clock path between the reference register and the capturing one, so the
 derates alone cost about 18 ps at the fast corner. With the hold time, the
 8 ps uncertainty and the 10 ps margin, each of about 1,040 such registers
 lacked 20 to 40 ps before the repair after the tree, two to four buffers
-each. In run pd30 their leaves also lay later than the mean.
+each. In run pd40 their leaves also lay later than the mean.
 
 Scan shift inputs come next. The chains were stitched by place after the
 first global placement, before the tree existed, and 2,984 of the 10,572
-links in pd30 joined flops on two leaves. Every link under the margin at the
+links in pd40 joined flops on two leaves. Every link under the margin at the
 fast corner (674, timed as above) was such a link, and no link within one
 leaf was under it.
 
 Macro write data needs 50 ps of hold. With the macro gates fed one tree level
 above the bank registers, the write data of banks 0, 2 and 4 still lacked up
 to 9 ps, while setup into every macro had 300 ps or more to spare at the slow
-corner (placement estimates of pd31).
+corner (placement estimates of pd41).
 
 Fixes
 -----
@@ -64,9 +64,9 @@ its buffer's input from one or two levels higher in the tree and a buffer
 size from the tree's list, whichever brings it earliest at the fast corner
 while it stays within 22 ps of the mean at both corners (placement
 estimates). The limit leaves 8 ps below the 30 ps that the sign-off clock
-check and ``make clock_check`` allow. In pd39 it moved 28 leaves with 962
+check and ``make clock_check`` allow. In pd49 it moved 28 leaves with 962
 input-port registers, and the routed layout's port registers lay at most
-21.5 ps from the mean at the slow corner. A limit of 25 ps (pd34) put them at
+21.5 ps from the mean at the slow corner. A limit of 25 ps (pd44) put them at
 27.5 ps and was not kept.
 
 .. code-block:: text
@@ -84,10 +84,10 @@ fast corner, so that a link between leaves is launched no earlier than it is
 captured. No chain ends on a synchroniser's first stage. The new order is
 written to ``4_1_scan_chains.txt``. Links between leaves fell to 870. The
 ordering by arrival lengthens the links, to 45.6 mm of placed distance in
-pd39 against 34.5 mm in pd30, and global routing's total wire length rose
+pd49 against 34.5 mm in pd40, and global routing's total wire length rose
 from 694,829 um to 718,699 um. Its overflow at the end came to 64 tracks
 against 31, and the router finished with no violation in both runs. A nearest-neighbour order within each leaf
-(pd37, pd38) kept the links at 34.7 mm but left 301 scan buffers at the tree
+(pd47, pd48) kept the links at 34.7 mm but left 301 scan buffers at the tree
 against 211.
 
 .. code-block:: text
@@ -105,13 +105,13 @@ The hold uncertainty (8 ps) and the repair margin (``HOLD_SLACK_MARGIN`` =
 Results
 -------
 
-Runs pd30 and pd39 are the whole flow to GDS on the outline fixed at RTL
-freeze, pd30 with the scripts as they stood and pd39 with the three fixes.
+Runs pd40 and pd49 are the whole flow to GDS on the outline fixed at RTL
+freeze, pd40 with the scripts as they stood and pd49 with the three fixes.
 The counts come from ``scripts/hold_buffers.py`` on each routed DEF, the
 slacks from the flow's final report (extracted wires).
 
 =============================  ==========  ==========  ==========
-Hold buffers, routed layout    so4         pd30        pd39
+Hold buffers, routed layout    so4         pd40        pd49
 =============================  ==========  ==========  ==========
 Scan shift input               1,036       1,262       440
 Functional register input      415         291         425
@@ -127,24 +127,24 @@ Hold, fast                     +8.3 ps     +9.3 ps     +9.6 ps
 =============================  ==========  ==========  ==========
 
 Placed cells exclude fill, taps and macros. At the tree alone, before
-global routing, pd39 had 2,601 hold buffers (211 scan, 2,170 input-port, 156
-macro, 64 functional) against 4,029 in pd30 (870, 2,758, 339, 57).
+global routing, pd49 had 2,601 hold buffers (211 scan, 2,170 input-port, 156
+macro, 64 functional) against 4,029 in pd40 (870, 2,758, 339, 57).
 
 The repair after global routing adds most of the rest, and its count moves
-more than the fixes do: 860 in pd39, and 934 to 1,328 in runs pd34 to pd38,
-whose tree stages ranged from 2,392 to 2,696 buffers. In pd35, pd37 and pd39
+more than the fixes do: 860 in pd49, and 934 to 1,328 in runs pd44 to pd48,
+whose tree stages ranged from 2,392 to 2,696 buffers. In pd45, pd47 and pd49
 the worst hold slack reached the margin within seven passes, and the passes
-after that resized cells and added another 500 to 700 buffers (pd39 below).
+after that resized cells and added another 500 to 700 buffers (pd49 below).
 
 .. code-block:: text
 
            6 |     218 |     228 |            0 |    +0.1% |  10.758 |   0.000 | u_ctrl_sync.core_snapshot\[300\]$_DFF_P_/SI
        final |     795 |     860 |            0 |    +0.5% |  10.758 |   0.000 | u_ctrl_sync.core_snapshot\[300\]$_DFF_P_/SI
 
-On pd39 the clock check (``make clock_check CLOCK_STAGE=6_final``), the
+On pd49 the clock check (``make clock_check CLOCK_STAGE=6_final``), the
 floorplan check with ``--chains`` and the scan shift simulation passed, with
 every macro clocked at least 18.8 ps before its earliest launching register.
-The sign-off command's timing group (``--only timing``) passed on pd39 as
+The sign-off command's timing group (``--only timing``) passed on pd49 as
 well: every check of slack, clocks, electrical limits, constraints and
 exceptions.
 
@@ -159,6 +159,6 @@ Not done
 --------
 
 The output-port registers were left as built. The repair after global routing
-is not changed here. The sign-off command ran only its timing group on pd39,
+is not changed here. The sign-off command ran only its timing group on pd49,
 so routing, DRC, LVS, antennas and drop were not judged on it. Other changes to the floorplan, pins and global routing come later, so
 these counts are measured again after them.
