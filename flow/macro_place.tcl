@@ -101,9 +101,17 @@ foreach layer [[ord::get_db_tech] getLayers] {
 
 # Rows under the keep-out are cut, so that it gets no taps and no rails. So
 # are the rows that only touch it, whose rail on the edge the grid leaves out.
+# The rows also stop 1.08 um short of the keep-out on each side, and the two
+# rows above and below it are cut as wide: global routing overflowed at the
+# keep-out's corners, where the wires that pass it turn among the pins of the
+# cells placed against it.
+set margin_x [expr {round(1.08 * $microns)}]
+set margin_y [expr {round(0.54 * $microns)}]
+set cut_x0 [expr {$keepout_x0 - $margin_x}]
+set cut_x1 [expr {$keepout_x1 + $margin_x}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMax] < $keepout_y0 || [$box yMin] > $keepout_y1 || [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1} {
+  if {[$box yMax] < $keepout_y0 - $margin_y || [$box yMin] > $keepout_y1 + $margin_y || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} {
     continue
   }
   set site [$row getSite]
@@ -118,8 +126,8 @@ foreach row [$block getRows] {
   # One site stays free on each side, so that the rail of a row that only
   # touches the keep-out ends clear of the end-of-line keep-out of M2 at the
   # keep-out's corner.
-  set left_sites [expr {($keepout_x0 - $x0) / $pitch - 1}]
-  set right_start [expr {$x0 + (($keepout_x1 - $x0 + $pitch - 1) / $pitch + 1) * $pitch}]
+  set left_sites [expr {($cut_x0 - $x0) / $pitch - 1}]
+  set right_start [expr {$x0 + (($cut_x1 - $x0 + $pitch - 1) / $pitch + 1) * $pitch}]
   set right_sites [expr {($x1 - $right_start) / $pitch}]
   if {$left_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $x0 $y $orient HORIZONTAL $left_sites $pitch
