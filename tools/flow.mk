@@ -50,7 +50,7 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMP_DIR)/synth.sha256
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(abspath $(FLOW_WORK)) OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(FLOW_THREADS) DONT_USE_CELLS="$(DONT_USE_CELLS)" FILL_CELLS="$(FILL_CELLS)" \
-  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN_NAME).v)
+  SYNTH_NETLIST_FILES=$(abspath $(SYNTH_DIR)/$(DESIGN_NAME).v) REPAIR_SETTINGS_TCL=$(abspath tools/hold_repair.tcl)
 
 write_def = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_RESULTS)/$(1).def $(LAYPNR) -exit flow/write_def.tcl > $(FLOW_LOGS)/$(1)_def.log 2>&1
 
@@ -113,12 +113,12 @@ func_timing: $(FLOW_REPORTS)/3_5_func_summary.txt
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(ORFS) do-3_place do-3_place.sdc
 
-$(eval $(call flow_stage,4_1_cts,flow/clock_tree.tcl flow/post_tree.tcl flow/stage_timing.tcl $(SDC_FILES),3_5_place_dp))
+$(eval $(call flow_stage,4_1_cts,flow/clock_tree.tcl flow/post_tree.tcl flow/stage_timing.tcl tools/hold_repair.tcl $(SDC_FILES),3_5_place_dp))
 $(FLOW_RESULTS)/4_1_cts.odb: | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 	$(ORFS) do-4_cts
 
-$(eval $(call flow_stage,5_1_grt,flow/global_route.tcl flow/global_route_checks.tcl flow/stage_timing.tcl,4_1_cts))
+$(eval $(call flow_stage,5_1_grt,flow/global_route.tcl flow/global_route_checks.tcl flow/stage_timing.tcl tools/hold_repair.tcl,4_1_cts))
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
 $(eval $(call flow_stage,5_2_route,,5_1_grt))
 $(eval $(call flow_stage,5_3_fillcell,,5_2_route))
