@@ -416,6 +416,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_stage_timing 4_1_tree
 
+# The platform bars the weak cells, the delay cells among them. Hold repair
+# may use the delay cells of the low threshold, each of which stands for two
+# to three buffers on an input-port register's path.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
+# the layout tool's own repair settings, where the make files give them
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
+
 # setup and hold repair, functional and shift paths alike
 repair_timing_helper
 detailed_placement
