@@ -137,6 +137,48 @@ foreach row [$block getRows] {
   }
 }
 
+# The gaps between the tiles of a column are the only place where M2 and M4
+# pass the column, and global routing overflowed there among the pins of the
+# cells placed in them. The rows over a macro's width in each such gap are cut.
+set macro_boxes {}
+foreach inst [find_macros] {
+  lappend macro_boxes [$inst getBBox]
+}
+set gap_limit [expr {round(10.0 * $microns)}]
+foreach lower $macro_boxes {
+  foreach upper $macro_boxes {
+    set gap [expr {[$upper yMin] - [$lower yMax]}]
+    if {$gap <= 0 || $gap > $gap_limit || [$upper xMin] != [$lower xMin]} {
+      continue
+    }
+    set gap_x0 [$lower xMin]
+    set gap_x1 [$lower xMax]
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box yMin] < [$lower yMax] || [$box yMax] > [$upper yMin] || [$box xMax] <= $gap_x0 || [$box xMin] >= $gap_x1} {
+        continue
+      }
+      set site [$row getSite]
+      set pitch [$row getSpacing]
+      set name [$row getName]
+      set orient [$row getOrient]
+      set x0 [$box xMin]
+      set x1 [$box xMax]
+      set y [$box yMin]
+      odb::dbRow_destroy $row
+      set left_sites [expr {($gap_x0 - $x0) / $pitch}]
+      set right_start [expr {$x0 + (($gap_x1 - $x0 + $pitch - 1) / $pitch) * $pitch}]
+      set right_sites [expr {($x1 - $right_start) / $pitch}]
+      if {$left_sites > 0} {
+        odb::dbRow_create $block ${name}_w $site $x0 $y $orient HORIZONTAL $left_sites $pitch
+      }
+      if {$right_sites > 0} {
+        odb::dbRow_create $block ${name}_e $site $right_start $y $orient HORIZONTAL $right_sites $pitch
+      }
+    }
+  }
+}
+
 source [file join [file dirname [info script]] macro_checks.tcl]
 
 puts [format "Keep-out: %.3f %.3f %.3f %.3f" {*}$keepout]
