@@ -67,10 +67,11 @@ ci:
 # The whole sign-off from a clean checkout: every stage to the stream, the
 # ECO, the hand-off views, the sign-off command, then the project's own checks
 # of the final layout. Each step runs even when one before it fails, and any
-# failure fails the target.
+# failure fails the target. SIGNOFF_ARGS="--release --record" makes a release.
+SIGNOFF_ARGS ?=
 signoff: eco handoff
 	status=0; \
-	signoff run signoff/lvp.toml -j $(FLOW_THREADS) || status=1; \
+	signoff run signoff/lvp.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/$(DESIGN_NAME).v CHECK_DEF=$(ECO_DIR)/$(DESIGN_NAME).def || status=1; \
 	$(MAKE) --no-print-directory abstract-check || status=1; \
 	$(MAKE) --no-print-directory clock_check CLOCK_STAGE=6_final FLOW_WORK=$(ECO_WORK) || status=1; \

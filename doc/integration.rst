@@ -9,13 +9,15 @@ registers and ordering rules are in the interface specification.
 Outline and pins
 ----------------
 
-The outline is fixed at RTL freeze. The die is 219.024 x 157.680 um and the
-core 214.704 x 153.360 um, inset by 2.16 um on every side, a 1.4:1 rectangle
-with its long side east-west. The core is sized for 53% utilisation from the
-routed cell area of sign-off run so2 (see the records in ``runs/``). The
-monitor keep-out is the square from (133.296, 54.840) to (157.296, 78.840) um in
-die coordinates. Its centre lies two thirds of the core width from the west
-edge of the core and its top edge on the core's horizontal midline.
+The outline is fixed at RTL freeze. The die, which the LEF gives as the
+block's size, is 219.618 x 156.870 um, a 1.4:1 rectangle with its long side
+east-west, and the core is 215.298 x 152.550 um, inset by 2.16 um on every
+side. The core is sized for 53% utilisation from the routed area of sign-off
+run so2. The monitor keep-out is the square from (133.692, 54.435) to
+(157.692, 78.435) um in die coordinates. Its centre lies two thirds of the core
+width from the west edge of the core and its top edge on the core's
+horizontal midline. These figures are printed by the floorplan script in
+layout run pd56.
 
 Pins are placed by edge, facing the units that drive or read them. Every port
 is driven by, or drives, a register placed within a few microns of its pin,
@@ -31,7 +33,8 @@ west    ``apb_``, ``scan_``, ``clk``, ``pclk``,          M4, M6
         ``rst_n``, ``presetn``
 ======= ============================================== ==========
 
-Signals use M1 to M7. The block's power grid ends on M9, and the core's grid
+No south pin lies within 2 um of the keep-out's columns. Signals use M1 to
+M7. The block's power grid ends on M9, and the core's grid
 connects to it there. The area over the monitor keep-out holds no cell, wire
 or supply shape of the block on any layer.
 
@@ -42,19 +45,19 @@ Each bank is a tile of a value macro (``fakeram_256x64``, mirrored about
 the y axis so that its pins face east) and a metadata macro
 (``fakeram7_256x34``, unmirrored, pins west), with a 12 um channel between
 them. The table gives the lower left corner of each macro in die coordinates,
-as placed by the floorplan script.
+as placed by the floorplan script in layout run pd56.
 
 ====== ================================= ==================================
 Bank   Value macro, MY (um)              Metadata macro, R0 (um)
 ====== ================================= ==================================
-0      (2.160, 113.424)                  (30.880, 113.424)
+0      (2.160, 112.608)                  (30.880, 112.608)
 1      (2.160, 2.160)                    (30.880, 2.160)
-2      (40.284, 105.840)                 (69.004, 105.840)
-3      (40.284, 57.792)                  (69.004, 57.792)
-4      (40.284, 9.744)                   (69.004, 9.744)
-5      (179.172, 105.840)                (207.892, 105.840)
-6      (179.172, 57.792)                 (207.892, 57.792)
-7      (179.172, 9.744)                  (207.892, 9.744)
+2      (40.284, 105.600)                 (69.004, 105.600)
+3      (40.284, 57.552)                  (69.004, 57.552)
+4      (40.284, 9.456)                   (69.004, 9.456)
+5      (179.766, 105.600)                (208.486, 105.600)
+6      (179.766, 57.552)                 (208.486, 57.552)
+7      (179.766, 9.456)                  (208.486, 9.456)
 ====== ================================= ==================================
 
 Banks 0 and 1 stand at the corners of the west outer column, and the window
@@ -64,13 +67,33 @@ inner column and banks 5 to 7 the east column, 48.048 um apart in y.
 Power
 -----
 
-The block has one supply, VDD, and one ground, VSS, both on an M8 and M9 mesh
-inside the block. The core's bumps feed the M9 straps directly. Each rail has
-a bump every 50 um in x and in y. The first VDD bump lies 25 um from the die's
-lower left corner in x and in y, and the VSS bumps are offset from the VDD
-bumps by 25 um in both directions, so the die of the RTL freeze sits under 12
-bumps of each rail. The static drop of the block is judged
-with feed points at those bumps, on the nearest M9 strap of each net.
+The block has one supply, VDD, and one ground, VSS. The core's bumps feed the
+block's M9 straps directly, and the LEF gives those straps as the block's
+supply pins.
+
+================ ===================================================================
+Layer            Grid
+================ ===================================================================
+M9               straps north to south, 1.8 um wide, one of each net every 10.8 um
+                 (VSS centred 3.35 + 10.8k um from the core's west edge, VDD 5.4 um
+                 further east), none within 12 um of the keep-out's columns
+M8               straps east to west, 0.13 um wide, one in every gap between two
+                 rails, VDD and VSS in turn
+M2 and M1        standard-cell rails, with one single-cut stack to M9 where a rail
+                 meets an M9 strap of its net
+M5 (macros)      straps over each macro's M4 supply pins, two a net on a value macro
+                 and one on a metadata macro, with a stack to the M8 strap of its
+                 net at one crossing in six
+================ ===================================================================
+
+Each rail has a bump every 50 um in x and in y. The first VDD bump lies 25 um
+from the die's lower left corner in x and in y, and the VSS bumps are offset
+from the VDD bumps by 25 um in both directions, so the die sits under 12 bumps
+of each rail. The static drop of the block is judged with feed points at those
+bumps, each on the nearest M9 strap of its net (``scripts/power_sources.py``
+writes them into the sign-off configuration). The VSS bump at (150, 50) um lies
+over the keep-out's strap-free band, and its feed point is on the strap at
+(145.91, 40.535) um.
 
 Clocks and resets
 -----------------
@@ -118,9 +141,105 @@ each chain's parity from the chain report.
 In the layout of the RTL freeze, chains 0 to 7 hold 1,291 or 1,292 flops each
 and chain 8 holds 371. The four reset synchroniser flops are not on a chain.
 
-Hand-off views
---------------
+Views
+-----
 
-``make handoff`` builds the hand-off views under ``build/handoff/``: the GDS,
-the routed netlist, the parasitics of each corner, the constraints of each mode,
-the abstract LEF and a Liberty timing view of each corner.
+``make handoff`` writes every view from the routed layout into
+``build/handoff/`` and lists their SHA-256 sums in ``SHA256SUMS`` there. The
+LEF, the Liberty views and the constraints are also kept in ``handoff/`` of the
+repository. Each of them says on its first line that it is generated and by
+what.
+
+============================ =================================================================
+File                         Contents
+============================ =================================================================
+``lvp.gds``                  layout of the block, with the cells and macros merged
+``lvp.v``                    routed netlist, scan chains included
+``lvp.lef``                  outline, pins and obstructions
+``lvp_SS.spef`` (TT, FF)     parasitics of the routed block
+``lvp_func_SS.lib`` (TT, FF) timing view of the block at each corner
+``lvp_func_SS.sdc`` (TT, FF) constraints of the block in ``func`` at each corner
+``lvp_shift_SS.sdc`` (FF)    constraints of the block in ``shift`` at SS and FF
+============================ =================================================================
+
+The LEF gives the die as its size and every port as a pin on the layer and at
+the place of the layout, on the edges given under "Outline and pins". Every
+routing layer from M1 to M9, and the pad layer, is obstructed over the whole
+die, so the core routes nothing across the block, and the monitor keep-out is
+covered on every layer with it. The supply pins are the M9 straps of VDD and
+VSS.
+
+The platform has one set of extraction rules, so the three parasitics files
+are the same.
+
+Timing views
+~~~~~~~~~~~~
+
+Each Liberty view models the block as one cell, ``lvp``, at one corner. It
+holds a setup and a hold arc at every input that reaches a register, a
+clock-to-output arc at every output, the insertion delay of each clock tree,
+and the capacitance and limits of every pin. The arcs count from the block's
+own clock pins, so the insertion delay of ``clk`` and ``pclk`` inside the block
+is already part of them, and the top must not add it as latency at the pins.
+
+The views are written with ``scan_en`` held at 0. They also serve scan shift,
+because holding ``scan_en`` changes no arc at the ports. ``scan_in`` and
+``scan_out`` keep their arcs, and views written with ``scan_en`` at 1 differed
+only in the insertion delay of ``clk``, by 0.3 ps. The top therefore times
+shift with the same views and a 10 ns ``clk``, at SS for setup and at FF for
+hold. ``scan_en`` has no arc.
+
+A view leaves out the following, which the top must supply.
+
+- Paths inside the block. Register to register timing, the macros and the
+  crossings between ``clk`` and ``pclk`` were signed off on the flat block.
+- The bound of one core period on ``rst_n`` and ``presetn``. The views give
+  each reset only a setup arc to its own clock, so the top keeps its own bound.
+- Any relation between ``clk`` and ``pclk``. The ``apb_`` arcs and those of
+  ``scan_in[8]`` and ``scan_out[8]`` relate to ``pclk``, every other one to
+  ``clk``, and the top must treat the two clocks as asynchronous.
+- Clock uncertainty, which the top applies itself.
+- On-chip variation of the clock-to-output arcs. The setup and hold arcs carry
+  the block's 5% derate (10% on the macros), but the output arcs carry none, so
+  the top derates the ``lvp`` instance as it derates any cell.
+- Port drivers and loads. The views are written without a driving cell, and
+  their arcs are tables of input slew and output load.
+
+Every view is written in a session that loads only its own corner, because a
+session with the slow corner loaded gives the fast view the slow corner's
+clock-to-output.
+
+The views come from the layout tool's timer, while sign-off times the flat
+block with OpenSTA. Where two inputs of a gate share a net, the views time
+them one by one, as OpenSTA does, and not as switching together. Through the
+views, the worst setup and hold slack of every port group agrees with flat
+timing of the block within 1 ps at every corner.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints in the hand-off are the block's own timing context, one file
+for each mode and corner. They serve to time the routed netlist with its
+parasitics alone, and they state the port budgets that the core must meet. The
+top times the block through its Liberty view against its own constraints. Each
+file stands alone and sources nothing.
+
+Each file holds the clocks at the block's ports, the uncertainties, the
+external driver (``BUFx4_ASAP7_75t_R``) and the 5 fF loads, the derates, the
+case analysis of its mode, the port budgets and the exceptions with their
+reasons. The budgets count from the register nearest the mean clock arrival,
+at its late arrival for a ``-max`` delay and its early arrival for a ``-min``
+delay, as sign-off counts them. Counted from the mean itself, every port slack
+would move by about 24 ps at SS. These arrivals were measured on the routed
+layout at the file's corner and are written in as numbers, with the register
+and the run that measured them on the first lines.
+
+======== ========================== =========================== ==========================================
+Corner   ``clk`` early / late (ps)  ``pclk`` early / late (ps)  Register nearest the ``clk`` mean
+======== ========================== =========================== ==========================================
+SS       269.27 / 316.59            150.03 / 177.63             ``u_bank3.u_entry3.value[46]``
+TT       203.62 / 234.78            108.20 / 127.54             ``u_return.return_west_meta[72]``
+FF       164.98 / 192.30            85.13 / 99.81               ``u_cvu.g_entry[19].u_entry.key[23]``
+======== ========================== =========================== ==========================================
+
+These figures were measured on the layout of run pd63.

@@ -499,6 +499,15 @@ Returns from the east tiles pass north or south of the keep-out. Bank 5 and 6
 return north of it and bank 7 south. Signals use M1 to M7, and macros block M1
 to M4, so wires cross them on M5 to M7.
 
+The outline fixed at RTL freeze is a die of 219.618 x 156.870 um, exactly
+1.4:1 on the row and site grid, with the core of 215.298 x 152.550 um eight
+rows inside it. No south pin lies under the keep-out, within 2 um of its
+columns. Rows stop 1.08 um short of the keep-out on every side, the two rows
+above and below it included, so that wires that turn its corners meet no
+pins there. The rows over a macro's width in the gaps between the tiles of a
+column are cut too, since those gaps are the only place where M2 and M4 pass
+a column. Global routing overflowed at both places before.
+
 Power grid and IR drop
 ----------------------
 
@@ -509,10 +518,17 @@ at the bumps given in the integration notes, 50 um apart for each rail. The
 IR-drop limit of 3% per rail, 21 mV at the typical 0.7 V that sign-off uses,
 is this block's share, measured from those points.
 
-The grid is sized for 35 mW, 50 mA a rail. Sign-off run so4 measured 29.2 mW,
-17.9 mW of it in the macros, and the drop analysis adds 0.6 mW to each value
-macro and 0.1 mW to each metadata macro (5.6 mW), so that every macro carries
-at least the figure of the requirements.
+The grid is sized for 35 mW, 50 mA a rail. The requirements assume 1.5 mW for
+each value macro and 0.9 mW for each metadata macro at full rate, 19.2 mW in
+all. Sign-off takes each macro's power from its Liberty view on the workload,
+where a bank's macro clock is gated while the bank is idle. In sign-off run
+so4 that gave 17.9 mW for the 16 macros, 0.944 to 1.322 mW for a value macro
+and 0.939 to 1.320 mW for a metadata macro. The drop analysis therefore adds
+0.6 mW to each value macro and 0.1 mW to each metadata macro
+(``power.macro_mw``), the requirements' figure less the least Liberty figure
+of that macro, rounded up to 0.1 mW, so that every macro carries at least the
+requirements' figure. Each value macro then carries 1.54 to 1.92 mW and each
+metadata macro 1.04 to 1.42 mW, 23.5 mW in all.
 
 =====================  =============  ================  ===========  ==========
 Load                   Power          Current a rail    Area         Density
@@ -549,11 +565,13 @@ through the columns of the monitor keep-out within 12 um of it, where the
 stacks took the tracks of the wires that pass it. The rails there have stacks
 32 um apart on VDD and 43 um apart on VSS, which adds up to 2.4 mV. The stacks' pads on M3 to M7 are kept to the minimum size.
 
-Macros. Each M5 strap meets an M8 strap of its net every 0.54 um and takes
-one stack there. A value macro has two M5 straps a rail (156 stacks) and a
-metadata macro one (78 stacks). A single-cut stack from M5 to M8 has about
-28 ohm, so the stacks drop about 0.5 mV in either macro, and the M4 pins and
-M5 straps add under 1 mV. M8 straps of the macros' own, every 2.16 um, would
+Macros. Each M5 strap meets an M8 strap of its net every 0.54 um, and one
+crossing in six takes a stack, because the wires from the bank channels cross
+the macros on M6 alone and the stacks' M6 pads took their tracks. A value
+macro has two M5 straps a rail (26 stacks) and a metadata macro one (13
+stacks). A single-cut stack from M5 to M8 has about 28 ohm, so the stacks
+drop about 3 mV in either macro, and the M4 pins and M5 straps add under
+1 mV. This takes 2 mV of the margin. M8 straps of the macros' own, every 2.16 um, would
 take fewer M6 tracks over the macros, but they cut the core's M8 at every
 macro, and the drop then passed 5% in the channels between the macros.
 Each bank's macro clock is gated when neither a lookup nor a write holds the

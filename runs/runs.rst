@@ -42,11 +42,30 @@ pd27    final report            +133.1     0      +8.5       10        router 0,
 pd28    global routing          not read   --     not read   344       --                               not recorded               uncommitted tree
 pd29    final report            +156.2     0      +8.6       34        router 0, final check 0          not recorded               uncommitted tree
 pd30    final report            +125.6     0      +9.9       16        router 0, final check 0          not recorded               uncommitted tree
+pd14    GDS                     +102.6     0      +9.3       31        router 0                         17,459 um2, 53.2 %         a7cc260
+pd40    GDS                     +102.6     0      +9.3       31        router 0                         55,217 cells               uncommitted tree
+pd49    GDS                     +121.2     0      +9.6       64        router 0                         53,740 cells               uncommitted tree
+pd50    GDS                     +71.2      0      +10.4      27        router 0                         not recorded               4a2d9ee
+pd51    global routing          +55.0      0      +10.3      2120      --                               not recorded               uncommitted tree
+pd52    global routing          +81.1      0      +10.5      3         --                               not recorded               uncommitted tree
+pd53    global routing          +135.5     0      +10.4      2         --                               not recorded               uncommitted tree
+pd54    GDS                     +105.9     0      +10.6      2         router 0                         not recorded               uncommitted tree
+pd55    global routing          +68.6      0      +10.4      9         --                               not recorded               uncommitted tree
+pd56    GDS and ECO             +105.9     0      +10.6      2         router 0                         54,189 cells               d869cd8
+pd57    GDS                     +87.6      0      +5.0       2         router 0                         not recorded               uncommitted tree
+pd58    GDS                     +87.6      0      +10.1      2         router 0                         53,619 cells               uncommitted tree
+pd59    GDS                     +113.3     0      +11.2      2         router 0                         52,915 cells               uncommitted tree
+pd60    GDS and ECO             +113.3     0      +11.2      2         router 0                         52,915 cells               58d56c2
+pd61    global routing          +72.7      0      +15.0      43        --                               not recorded               uncommitted tree
+pd62    GDS                     +79.6      0      +10.8      0         router 0                         53,267 cells               uncommitted tree
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
-Runs ir10, ir27, ir29 and ir30 ran only the power and drop checks of the
-sign-off command, on the layouts of pd10, pd27, pd29 and pd30, and run rt30
-only its grid and routing checks, on pd30. The design area is the flow's (cells, taps and macros) with
+Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
+checks of the sign-off command, on the layouts of the run of the same
+number, and run rt30 only its grid and routing checks, on pd30. The hold
+slack of pd51 to pd53, pd55 and pd61 is the flow's at global routing, that
+of the others its final report. Runs ho1 and ho2 built the hand-off views of
+so4's layout, and eco1 to eco3 ran the ECO on it (their records). The design area is the flow's (cells, taps and macros) with
 its utilisation of the core, and for so2 and so3 the cell area and
 utilisation of the sign-off command.
 
@@ -68,4 +87,9 @@ Record                         Runs
 ``freeze.rst``                 the RTL freeze and the fixed outline
 ``pd20_power_grid.rst``        pd20 to pd30, ir27, ir29, ir30: the current budget
 ``eco1_planted.rst``           eco1 to eco3: the ECO on planted faults and on so4
+``pd14_die.rst``               pd14 and ir14: the 1.4:1 die and the macro power
+``pd40_hold_buffers.rst``      pd40 to pd49: hold buffers by cause after the tree
+``ho1_views.rst``              ho1: hand-off views against flat timing
+``ho2_views.rst``              ho2: shared gate inputs in the views
+``pd50_closure.rst``           pd50 to pd63, ir54: overflow and hold repair
 =============================  ====================================================
