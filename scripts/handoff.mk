@@ -27,7 +27,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/$(DESIGN_NAME)
   $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(view).sdc)
 
 # the sessions run one at a time
-.NOTPARALLEL: handoff abstract-check
+.NOTPARALLEL: handoff abstract-check abstract-compare
 
 .PHONY: handoff handoff-check abstract-check
 
@@ -98,8 +98,10 @@ $(HANDOFF_DIR)/timing/$(DESIGN_NAME)_$(1).sdc: $(HANDOFF_DIR)/constraints/$(DESI
 # The functional view of the corner alone in a test top, with the mode's
 # hand-off constraints. It runs on the view as it stands, so that a view
 # written otherwise can be judged.
-$(HANDOFF_DIR)/abstract/$(1).txt: FORCE | $(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(3).lib $(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(1).sdc
+$(HANDOFF_DIR)/abstract/$(1).txt: FORCE
 	@test -n "$(STA)" || { echo "sta not found"; exit 1; }
+	$$(call handoff_input,$(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(3).lib)
+	$$(call handoff_input,$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(1).sdc)
 	mkdir -p $$(@D) $(HANDOFF_DIR)/logs
 	ABSTRACT_LIBS="$$(call handoff_top_libs,$(3)) $(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(3).lib" ABSTRACT_TOP=tests/handoff/lvp_abstract_top.v \
 	ABSTRACT_SDC=$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(1).sdc \
@@ -110,8 +112,14 @@ $(HANDOFF_DIR)/abstract/$(1).txt: FORCE | $(HANDOFF_DIR)/$(DESIGN_NAME)_func_$(3
 endef
 $(foreach view,$(HANDOFF_CONSTRAINTS),$(eval $(call handoff_flat,$(view),$(firstword $(subst _, ,$(view))),$(lastword $(subst _, ,$(view))))))
 
-# each view against flat timing of the same layout, mode and corner
-abstract-check: $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/abstract/$(view).txt) | $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/flat/$(view).txt)
+# Each view against flat timing of the same layout, mode and corner. The
+# comparison alone takes the views and timings as they stand, so that a view
+# written otherwise can be judged without building the layout again.
+abstract-check: $(HANDOFF_VIEWS) $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/flat/$(view).txt)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) abstract-compare
+
+.PHONY: abstract-compare
+abstract-compare: $(foreach view,$(HANDOFF_CONSTRAINTS),$(HANDOFF_DIR)/abstract/$(view).txt)
 	python3 scripts/compare_abstract.py --tolerance 2 $(foreach view,$(HANDOFF_CONSTRAINTS),--view $(view) $(HANDOFF_DIR)/flat/$(view).txt $(HANDOFF_DIR)/abstract/$(view).txt) \
 	  > $(HANDOFF_DIR)/abstract_check.txt; \
 	  status=$$?; cat $(HANDOFF_DIR)/abstract_check.txt; exit $$status

@@ -157,14 +157,14 @@ needs = ["build/handoff/lvp.lef", "build/handoff/lvp.v", "build/handoff/lvp.gds"
 [[fault]]
 name = "handoff_view_corner"
 build = "bash tests/faults/handoff_view_corner.sh"
-command = "make abstract-check"
+command = "make abstract-compare"
 says = "FAIL func_SS: disp input setup"
 needs = ["build/handoff/lvp_func_SS.lib", "build/handoff/lvp_func_TT.lib", "build/handoff/lvp_func_FF.lib"]
 
 [[fault]]
 name = "handoff_sdc_mean"
 build = "python3 tests/faults/handoff_sdc_mean.py build/handoff/constraints/lvp_func_SS.sdc"
-command = "make abstract-check"
+command = "make abstract-compare"
 says = "FAIL func_SS: disp input setup"
 needs = ["build/handoff/lvp_func_SS.lib", "build/handoff/lvp_func_TT.lib", "build/handoff/lvp_func_FF.lib"]
 
