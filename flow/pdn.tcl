@@ -50,7 +50,7 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1 -min_width
 define_pdn_grid -name macro -voltage_domains CORE -macro -default -halo 1.0
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 3.88 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid macro -layers {M4 M5}
-# The cuts sit on the M6 and M7 tracks, so a stack's cuts stand up to 25 nm
-# apart, and a minimum M7 pad then left the M8 cut without its enclosure
-# (V7.M7.EN.1 in sign-off run so5). Only the M6 pads are kept minimal.
-add_pdn_connect -grid macro -layers {M5 M8} -max_rows 1 -max_columns 1 -min_width_layers {M6} -ongrid {M6 M7}
+# The cuts of a stack stand one above the other. Put on the M6 and M7 tracks,
+# they stood up to 25 nm apart, and the minimum M7 pad then enclosed the M8
+# cut on one side only (V7.M7.EN.1 in sign-off run so5).
+add_pdn_connect -grid macro -layers {M5 M8} -max_rows 1 -max_columns 1 -min_width_layers {M6 M7}

@@ -10,7 +10,7 @@ HANDOFF_DEF := $(HANDOFF_RESULTS)/6_final.def
 HANDOFF_CONSTRAINTS := $(HANDOFF_TIMING) shift_SS shift_FF
 # The constraints cite this run beside the arrivals that it measured. Set it
 # to the record of the run that rebuilds the views from a new layout.
-HANDOFF_RUN ?= pd64
+HANDOFF_RUN ?= pd65
 STA := $(shell command -v sta)
 
 HANDOFF_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) \
