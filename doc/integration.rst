@@ -103,6 +103,24 @@ Clocks and resets
 the west edge by a clock tree inside the block. The core must not assume any
 phase between them.
 
+The project's clock check (``make clock_check``) gives each clock's insertion
+delay from its port to the registers, on the extracted wires of the release
+layout in functional mode. Skew is the latest arrival less the earliest. The
+port budgets count from the mean arrival, and the registers that take or
+drive ports lie within the port offset of it.
+
+====== ====== ============ ========= ============= ========= ==================
+Clock  Corner Registers    Mean (ps) Range (ps)    Skew (ps) Port offset (ps)
+====== ====== ============ ========= ============= ========= ==================
+clk    SS     10,337       293.0     273.5 - 316.4 42.9      22.4
+clk    FF     10,337       178.7     167.4 - 190.6 23.2      11.3
+pclk   SS     373          163.9     150.8 - 167.2 16.4      13.1
+pclk   FF     373          92.5      85.6 - 96.3   10.7      6.9
+====== ====== ============ ========= ============= ========= ==================
+
+Every macro clock pin leads the earliest register that launches into it, by
+22.8 ps or more at FF and 38.8 ps or more at SS.
+
 ``rst_n`` and ``presetn`` assert asynchronously and are released inside the
 block through two-flop synchronisers. After ``rst_n`` rises, let E0 be the
 first ``clk`` edge at which it is sampled high. The block takes its first core
@@ -125,21 +143,24 @@ Bank                                 Latency
 0 to 7, each of slots 0 to 2         7 cycles
 ==================================== ===========
 
-These figures come from the workload run of the testbench at commit 77f963f,
-in which every bank and slot measured exactly 7 cycles, and the project's
-latency check reads them from that run's output.
+These figures come from the workload run of the testbench in release run so5,
+in which every bank and slot measured exactly 7 cycles (least and most), as
+the project's latency check read them from that run's output.
 
 Scan
 ----
 
-Nine chains are stitched by location: chains 0 to 7 on ``clk`` and chain 8 on
-``pclk``, from ``scan_in[k]`` to ``scan_out[k]``. Shift runs with
+Nine chains run from ``scan_in[k]`` to ``scan_out[k]``: chains 0 to 7 on
+``clk`` and chain 8 on ``pclk``. Shift runs with
 ``scan_en`` at 1 and both clocks at 10 ns. The chains invert the data of
 flops whose scan cell has only an inverting output, so the test program takes
 each chain's parity from the chain report.
 
-In the layout of the RTL freeze, chains 0 to 7 hold 1,291 or 1,292 flops each
-and chain 8 holds 371. The four reset synchroniser flops are not on a chain.
+Chains 0 to 7 hold 1,291 or 1,292 flops each and chain 8 holds 371, in the
+release layout as in the layout of the RTL freeze. The four reset synchroniser
+flops are not on a chain. Each chain is stitched after the clock tree again,
+leaf by leaf, so that most neighbouring flops share a clock leaf, and the
+order is written to ``4_1_scan_chains.txt`` among the flow's reports.
 
 Views
 -----

@@ -1,12 +1,14 @@
-Runs pd50 to pd63: overflow and hold buffers on the combined layout
+Runs pd50 to pd65: overflow and hold buffers on the combined layout
 ===================================================================
 
 Run pd50 took the grid of run pd30 (record pd20) and the clock-tree fixes of
 run pd49 (record pd40) through the flow together, on the 1.4:1 die. Global
 routing overflowed by 27 tracks, 26 of them on M6, and the repairs left
-3,519 hold buffers. Each later run changed one thing, and runs pd56, pd60
-and pd63 took the scripts as committed through the whole flow in the
-project's own build folder. Every run used 8 threads.
+3,519 hold buffers. Each later run changed one thing, and runs pd56, pd60,
+pd63, pd64 and pd65 took the scripts as committed through the whole flow in
+the project's own build folder. Every run used 8 threads. Run pd65 is the
+layout of release 1.0; pd64 and pd65 changed only the macro stacks' cuts
+(record so5).
 
 Overflow over the metadata macros
 ---------------------------------
@@ -41,12 +43,12 @@ rows above and below it included (pd54: M6 and the keep-out clear, 2 tracks
 on M2 and M4). Those two lay in the gap between banks 2 and 3 over the
 metadata macro's width, where M2 and M4 pass the column among the pins of
 the cells placed in the gap. The rows over each macro's width in such a gap
-are now cut (pd62, pd63: no overflow).
+are now cut (pd62 to pd65: no overflow).
 
 .. code-block:: text
 
    pd60  bbox = (75.2400, 101.4600) - (75.8100, 102.0300)   comment: capacity:16 usage:18 congestion:2
-   pd63  Total          4442608       1023626           23.04%             0 /  0 /  0
+   pd65  Total          4441394       1023815           23.05%             0 /  0 /  0
 
 Sign-off's power and drop checks on the layout of pd54 (run ir54) passed with
 one stack in six, the macros' power added as the specification asks.
@@ -75,33 +77,33 @@ Counts by class come from ``make hold-buffers`` (``scripts/hold_buffers.py``)
 on each routed DEF. The slacks are the flow's final report on extracted
 wires.
 
-=============================  ========  ========  ========  ========  ========
-Figure                         so4       pd56      pd58      pd59      pd63
-=============================  ========  ========  ========  ========  ========
-Scan shift input               1,036     384       544       527       544
-Functional register input      415       360       141       124       295
-Input-port register            2,697     2,951     2,635     1,406     2,012
-Macro pin (write data)         246       301       104       117       8
-Output port                    185       0         0         0         0
-Several classes                10        0         3         2         1
-Hold buffers                   4,589     3,996     3,427     2,176     2,860
-Placed cells                   54,644    54,189    53,619    52,915    53,267
-Over 50,000                    9.3%      8.4%      7.2%      5.8%      6.5%
-Overflow, tracks               74        2         2         2         0
-Setup, slow                    +119.7    +105.9    +87.6     +113.3    +79.6
-Hold, fast                     +8.3      +10.6     +10.1     +11.2     +10.8
-=============================  ========  ========  ========  ========  ========
+=============================  ========  ========  ========  ========  ========  ========
+Figure                         so4       pd56      pd58      pd59      pd63      pd65
+=============================  ========  ========  ========  ========  ========  ========
+Scan shift input               1,036     384       544       527       544       486
+Functional register input      415       360       141       124       295       167
+Input-port register            2,697     2,951     2,635     1,406     2,012     1,600
+Macro pin (write data)         246       301       104       117       8         6
+Output port                    185       0         0         0         0         0
+Several classes                10        0         3         2         1         1
+Hold buffers                   4,589     3,996     3,427     2,176     2,860     2,260
+Placed cells                   54,644    54,189    53,619    52,915    53,267    53,046
+Over 50,000                    9.3%      8.4%      7.2%      5.8%      6.5%      6.1%
+Overflow, tracks               74        2         2         2         0         0
+Setup, slow                    +119.7    +105.9    +87.6     +113.3    +79.6     +109.4
+Hold, fast                     +8.3      +10.6     +10.1     +11.2     +10.8     +11.3
+=============================  ========  ========  ========  ========  ========  ========
 
-The figures of so4 are those of its layout run pd13. The cut rows of pd63
-moved the cells of the tile gaps elsewhere, which cost 684 hold buffers
-against pd59, most on input-port registers, whose count follows how many
-leaves the clock script can feed earlier within the port-skew limit (46
-leaves in pd50, 24 in pd52). What remains of that class is the 0 ps hold
-budget at the input ports against the derated clock arrival, which the
-specification's port budget sets.
+The figures of so4 are those of its layout run pd13. The input-port
+registers' count follows how many leaves the clock script can feed earlier
+within the port-skew limit (46 leaves in pd50, 24 in pd52), and moved by some
+hundreds of buffers between runs that changed nothing near them, such as
+pd63 and pd65. What remains of that class is the 0 ps hold budget at the
+input ports against the derated clock arrival, which the specification's port
+budget sets.
 
 Not done
 --------
 
-The ECO found every one of pd56, pd60 and pd63 closed and changed nothing.
+The ECO found every one of pd56, pd60, pd63 and pd65 closed and changed nothing.
 Hold repair on the routed layout, and delay cells in the ECO, were not tried.

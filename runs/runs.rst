@@ -58,6 +58,11 @@ pd59    GDS                     +113.3     0      +11.2      2         router 0 
 pd60    GDS and ECO             +113.3     0      +11.2      2         router 0                         52,915 cells               58d56c2
 pd61    global routing          +72.7      0      +15.0      43        --                               not recorded               uncommitted tree
 pd62    GDS                     +79.6      0      +10.8      0         router 0                         53,267 cells               uncommitted tree
+pd63    GDS and ECO             +79.6      0      +10.8      0         router 0                         53,267 cells               6f77ca6
+so5     sign-off of pd63        +84.5      0      +10.5      --        routing 0, DRC 18                cells 8,468 um2, 52.5 %    33cb84a
+pd64    GDS and ECO             +79.6      0      +10.8      0         router 0                         53,267 cells               e22f9d8
+dr64    DRC of pd64             --         --     --         --        DRC 18                           --                         e22f9d8
+pd65    GDS and ECO             +109.4     0      +11.3      0         router 0                         53,046 cells               d2b40c8
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -91,5 +96,6 @@ Record                         Runs
 ``pd40_hold_buffers.rst``      pd40 to pd49: hold buffers by cause after the tree
 ``ho1_views.rst``              ho1: hand-off views against flat timing
 ``ho2_views.rst``              ho2: shared gate inputs in the views
-``pd50_closure.rst``           pd50 to pd63, ir54: overflow and hold repair
+``pd50_closure.rst``           pd50 to pd65, ir54: overflow and hold repair
+``so5_signoff.rst``            so5, pd64, dr64 and pd65: the macro stacks' cuts
 =============================  ====================================================
