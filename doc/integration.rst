@@ -17,7 +17,7 @@ run so2. The monitor keep-out is the square from (133.692, 54.435) to
 (157.692, 78.435) um in die coordinates. Its centre lies two thirds of the core
 width from the west edge of the core and its top edge on the core's
 horizontal midline. These figures are printed by the floorplan script in
-layout run pd56.
+layout run pd65, the layout of release 1.0.
 
 Pins are placed by edge, facing the units that drive or read them. Every port
 is driven by, or drives, a register placed within a few microns of its pin,
@@ -45,7 +45,7 @@ Each bank is a tile of a value macro (``fakeram_256x64``, mirrored about
 the y axis so that its pins face east) and a metadata macro
 (``fakeram7_256x34``, unmirrored, pins west), with a 12 um channel between
 them. The table gives the lower left corner of each macro in die coordinates,
-as placed by the floorplan script in layout run pd56.
+as placed by the floorplan script in layout run pd65, the layout of release 1.0.
 
 ====== ================================= ==================================
 Bank   Value macro, MY (um)              Metadata macro, R0 (um)
@@ -112,14 +112,14 @@ drive ports lie within the port offset of it.
 ====== ====== ============ ========= ============= ========= ==================
 Clock  Corner Registers    Mean (ps) Range (ps)    Skew (ps) Port offset (ps)
 ====== ====== ============ ========= ============= ========= ==================
-clk    SS     10,337       293.0     273.5 - 316.4 42.9      22.4
-clk    FF     10,337       178.7     167.4 - 190.6 23.2      11.3
-pclk   SS     373          163.9     150.8 - 167.2 16.4      13.1
-pclk   FF     373          92.5      85.6 - 96.3   10.7      6.9
+clk    SS     10,337       280.0     254.9 - 295.0 40.1      25.1
+clk    FF     10,337       169.7     154.7 - 178.0 23.3      15.0
+pclk   SS     373          171.8     167.4 - 175.9 8.5       4.4
+pclk   FF     373          96.2      94.7 - 98.9   4.2       1.5
 ====== ====== ============ ========= ============= ========= ==================
 
 Every macro clock pin leads the earliest register that launches into it, by
-22.8 ps or more at FF and 38.8 ps or more at SS.
+10.3 ps or more at FF and 16.5 ps or more at SS.
 
 ``rst_n`` and ``presetn`` assert asynchronously and are released inside the
 block through two-flop synchronisers. After ``rst_n`` rises, let E0 be the
@@ -143,7 +143,7 @@ Bank                                 Latency
 0 to 7, each of slots 0 to 2         7 cycles
 ==================================== ===========
 
-These figures come from the workload run of the testbench in release run so5,
+These figures come from the workload run of the testbench in release run so7,
 in which every bank and slot measured exactly 7 cycles (least and most), as
 the project's latency check read them from that run's output.
 
@@ -234,7 +234,8 @@ The views come from the layout tool's timer, while sign-off times the flat
 block with OpenSTA. Where two inputs of a gate share a net, the views time
 them one by one, as OpenSTA does, and not as switching together. Through the
 views, the worst setup and hold slack of every port group agrees with flat
-timing of the block within 1 ps at every corner.
+timing of the block within 1.6 ps at every corner on the layout of run pd65
+(``make abstract-check``, which allows 2 ps).
 
 Constraints
 ~~~~~~~~~~~
@@ -251,16 +252,16 @@ case analysis of its mode, the port budgets and the exceptions with their
 reasons. The budgets count from the register nearest the mean clock arrival,
 at its late arrival for a ``-max`` delay and its early arrival for a ``-min``
 delay, as sign-off counts them. Counted from the mean itself, every port slack
-would move by about 24 ps at SS. These arrivals were measured on the routed
+would move by about 21 ps at SS. These arrivals were measured on the routed
 layout at the file's corner and are written in as numbers, with the register
 and the run that measured them on the first lines.
 
-======== ========================== =========================== ==========================================
+======== ========================== =========================== ==============================================
 Corner   ``clk`` early / late (ps)  ``pclk`` early / late (ps)  Register nearest the ``clk`` mean
-======== ========================== =========================== ==========================================
-SS       269.27 / 316.59            150.03 / 177.63             ``u_bank3.u_entry3.value[46]``
-TT       203.62 / 234.78            108.20 / 127.54             ``u_return.return_west_meta[72]``
-FF       164.98 / 192.30            85.13 / 99.81               ``u_cvu.g_entry[19].u_entry.key[23]``
-======== ========================== =========================== ==========================================
+======== ========================== =========================== ==============================================
+SS       258.99 / 301.13            157.15 / 186.44             ``u_counters.g_counter[8].count[17]``
+TT       192.79 / 225.41            113.10 / 133.28             ``u_cvu.g_entry[23].u_entry.key[47]``
+FF       156.71 / 182.69            88.67 / 103.84              ``u_cvu.g_entry[12].u_entry.key[31]``
+======== ========================== =========================== ==============================================
 
-These figures were measured on the layout of run pd63.
+These figures were measured on the layout of run pd65.
