@@ -5,17 +5,17 @@ lvp,bench_lookup_latency_min,7
 lvp,bench_predictions_per_cycle,3
 lvp,bench_sustained_from_ns,701
 lvp,bench_sustained_to_ns,1669.8
-lvp,cell_area_um2,8635.92
-lvp,core_area_um2,32927
-lvp,die_area_um2,34535.7
+lvp,cell_area_um2,8420.11
+lvp,core_area_um2,32843.7
+lvp,die_area_um2,34451.5
 lvp,excepted_endpoints,1328
 lvp,exceptions,10
-lvp,hold_slack_ns,0.007989
+lvp,hold_slack_ns,0.009345
 lvp,lookup_latency_spread,0
 lvp,max_delays_ns,1.111
 lvp,period_ns,1.111
-lvp,power_mw,29.2272
-lvp,setup_slack_ns,0.125797
+lvp,power_mw,35.0551
+lvp,setup_slack_ns,0.115078
 lvp,synth_cells,45299
 lvp,timed_endpoints,45616
-lvp,wire_length_um,569977
+lvp,wire_length_um,596794
