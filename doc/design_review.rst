@@ -66,7 +66,7 @@ also covers the rows judged by layout and sign-off checks.
    grid is sized for the Liberty power, and idle banks gate their macro
    clocks. On the workload the Liberty power came to 17.9 mW (run so4), below the
    requirements' 19.2 mW, so the drop analysis adds 0.6 mW to each value macro
-   and 0.1 mW to each metadata macro through ``power.macro_mw``.", "``power/ir``, release run so5", "passes"
+   and 0.1 mW to each metadata macro through ``power.macro_mw``.", "``power/ir``, release run so7", "passes"
    "R12", "The locked cell ceiling of 100,000 lets synthesis hold far more than the
    50,000 cells required.", "medium", "None. The ceiling is twice the estimate because
    synthesis settings alone move the count by half. ``CVU_ENTRIES`` holds the placed count

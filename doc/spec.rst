@@ -540,8 +540,9 @@ metadata macro, each   about 1.0 mW   1.5 mA            375 um2      4.0 A/mm2
 
 The 21 mV are shared out as 13 mV in the mesh from the feed points, 3 mV in
 the rail stacks and rails, 2 mV in the macros' stacks, straps and pins, and
-3 mV of margin. The sign-off command's drop analysis of layout run pd30
-read 9.7 mV on VDD and 12.6 mV on VSS at 35.1 mW.
+3 mV of margin. In release run so7, on the layout of run pd65,
+the sign-off command's drop analysis read 11.2 mV (1.60%) on VDD and 10.3 mV
+(1.48%) on VSS at 35.1 mW, 23.5 mW of it in the macros.
 
 Mesh. Sign-off takes 0.401 ohm a square for M8 and 0.4 for M9. M9 runs
 north and south, 1.8 um wide every 10.8 um for each rail, which is 2.4 ohm a
