@@ -63,6 +63,8 @@ so5     sign-off of pd63        +84.5      0      +10.5      --        routing 0
 pd64    GDS and ECO             +79.6      0      +10.8      0         router 0                         53,267 cells               e22f9d8
 dr64    DRC of pd64             --         --     --         --        DRC 18                           --                         e22f9d8
 pd65    GDS and ECO             +109.4     0      +11.3      0         router 0                         53,046 cells               d2b40c8
+so6     sign-off of pd65        +115.1     0      +9.3       --        routing 0, DRC 0                 cells 8,420 um2, 52.4 %    d2b40c8
+so7     release, pd65           +115.1     0      +9.3       --        routing 0, DRC 0                 cells 8,420 um2, 52.4 %    817f14f
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -98,4 +100,5 @@ Record                         Runs
 ``ho2_views.rst``              ho2: shared gate inputs in the views
 ``pd50_closure.rst``           pd50 to pd65, ir54: overflow and hold repair
 ``so5_signoff.rst``            so5, pd64, dr64 and pd65: the macro stacks' cuts
+``release_1.0.rst``            so6 and so7: the record and the release of pd65
 =============================  ====================================================
