@@ -10,7 +10,11 @@ first reading, and S1 to S6 from a second reading of the same plan. The
 specification carries every fix. The last column gives the state of the covering test or run. Every bench
 run passed under ``signoff run --only lock,design,bench`` at commit 129d4d6,
 and again in sign-off run so4 on the routed design of the RTL freeze, which
-also covers the rows judged by layout and sign-off checks.
+also covers the rows judged by layout and sign-off checks. The plan of the
+stride disable of release 1.1 was read in the same way before its design work.
+Its findings, and the review of its specification by a reader who has only the
+requirements and the specification of the change, are recorded under "Stride
+disable (release 1.1)".
 
 .. csv-table::
    :header-rows: 1
@@ -111,3 +115,95 @@ the input and output budgets of 478 ps and 578 ps, the macro timing figures,
 the tile width, the core estimate at 53% utilisation, the pin counts per edge,
 the chain lengths at 100 MHz, the sweep against random and all-ones macro
 contents, and the names in the limits.
+
+Stride disable (release 1.1)
+----------------------------
+
+The plan of the stride disable, an ECO on the routed layout of release 1.0, was
+read against the requirements and the plan before its design work. It gave E1
+to E4, and the specification carries every fix. None of the covering runs has
+been made yet.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 5, 38, 8, 30, 14, 5
+
+   "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   "E1", "The ECO script routes and writes the layout with no timing step. The new
+   CTRL bit [2] flop takes ``apb_pwdata[2]`` straight from a port with a 0 ps hold budget,
+   where the input registers of release 1.0 were 20 to 40 ps short of the repair margin
+   before repair. A new ``clk`` flop spliced into a chain next to a leaf 20 ps later fails
+   shift hold by about 15 ps at FF.", "high", "After rerouting, the ECO times both corners
+   on the extracted wires, repairs hold and setup with every cell of release 1.0 locked
+   and the flow's margins, and fails on any violation left. Each new flop is spliced where
+   the chain's order of leaf arrival holds.", "record of ECO run eco2_stride (hold at FF
+   per new path before and after repair), sign-off timing in ``func`` and ``shift`` of
+   ``signoff/lvp_eco.toml``", "not run"
+   "E2", "ECO targets taken from three flops and a few gates, about seven cells, fail
+   on the first run. The scan flops have no reset or enable, so each new flop brings a
+   reset gate or a multiplexer, the stride class of a slot is the OR of two sides, and
+   hold buffers come on top.", "medium", "The targets are counted at gate level, hold
+   buffers included, before the first ECO run.", "goals ``cells_added``,
+   ``cells_moved`` and ``nets_rerouted`` of ``signoff/lvp_eco.toml``, counted before the
+   first ECO run as planned in the record of run eco2_stride", "not run"
+   "E3", "The ECO configuration cannot include that of ``lvp``, whose files name the
+   synthesis and layout of release 1.0, so it drops the crossing entries. A new flop named
+   by the script matches no crossing entry. A bit inserted at ``held_word[2]`` shifts the
+   threshold bits, so equivalence pairs registers of one name with different next states.
+   A design description that still lists the released RTL compares the ECO netlist with
+   the RTL of release 1.0.", "medium", "The bit is appended as the highest bit of the
+   control word. New flops and nets are named as the synthesis of the patched RTL names
+   them. The configuration lists the patched RTL and repeats the crossing, scan and
+   allowance entries of ``lvp``.", "equivalence, ``rtl`` and crossings checks of
+   ``signoff/lvp_eco.toml``", "not run"
+   "E4", "APB3 has no write strobes, and release 1.0 ignored CTRL bits above [1]. A
+   driver that writes 0xFFFF_FFFF to CTRL to enable both units silently stops stride
+   predictions in release 1.1.", "low", "CTRL bits [31:3] are reserved and must be
+   written 0. Software that writes 0 to bit [2] sees the behaviour of release
+   1.0.", "CTRL table of the interface specification, ``test=stride_compat`` (CTRL
+   writes with bit [2] at 0 and at 1)", "not run"
+
+The patched testbench adds four runs for the change.
+
+============================ ==================================================================
+Run                          Checks
+============================ ==================================================================
+``test=stride_disable``      reset value and read-back of CTRL bit [2]. With the bit set,
+                             stride-class hits make no prediction and last-class hits still
+                             do, and clearing it restores them. The predictions counter
+                             follows ``ren_predict``.
+``test=stride_mid_traffic``  a CTRL write in mid-traffic obeys the rule of the interface
+                             specification, section "Control word".
+``test=stride_resets``       each reset alone with the bit set, and a lookup and an APB access
+                             in the first cycle after each reset ends
+``test=stride_compat``       CTRL writes with bit [2] at 0 behave as in release 1.0, and
+                             writes with other reserved bits set change only bits [2:0].
+============================ ==================================================================
+
+The review found these sound:
+
+- the bit taken with the threshold in the cycle after L5, which keeps the
+  mid-traffic rules of release 1.0
+- training and table contents unchanged, because the value is returned for
+  every granted lookup
+- the predictions counter and the seven-cycle latency
+- the six bits crossing together through the held word
+- each reset alone and the first access after it
+- the frozen items (outline, ports, pins and their order, placement), with
+  logic, netlist and clock tree rightly left out
+- the crossing bounds set by clock, and the ``pclk`` scan links with 4 ps of
+  skew at FF
+- the synthesis of the patched RTL as the reference for equivalence
+
+Review of the release 1.1 specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification of release 1.1, in the Denpasar-LVP specification and the
+interface specification, is reviewed by a reader who has only the requirements
+and the specification of the change. That review has not taken place yet, and
+its findings will be recorded in the table below.
+
+==== ============== ======== ========================= ========== ======
+ID   Failing case   Severity Fix, or reason for none   Covered by Status
+==== ============== ======== ========================= ========== ======
+==== ============== ======== ========================= ========== ======

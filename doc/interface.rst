@@ -5,7 +5,8 @@ This document gives what the core and the APB master see at the ports of
 ``lvp``: every port, every register, the cycle in which each result appears, and
 the outcome wherever requests meet on one bank, row, entry or register. The
 fields, encodings and update rules it refers to are defined in the Denpasar-LVP
-specification.
+specification. It describes release 1.1. Release 1.0 differs only in CTRL bit
+[2], as the section "Release 1.0" gives.
 
 Conventions
 -----------
@@ -19,9 +20,9 @@ than ``ren_valid[i]`` is 0 while ``ren_valid[i]`` is 0, and every ``ren_cvu_``
 field of slot i other than ``ren_cvu_valid[i]`` is 0 while ``ren_cvu_valid[i]``
 is 0.
 
-The core copy of the control word is the predict enable, CVU enable and
-threshold as the core domain holds them. It follows the CTRL and THRESHOLD
-registers as described under "Control word".
+The core copy of the control word is the predict enable, CVU enable, threshold
+and stride disable as the core domain holds them. It follows the CTRL and
+THRESHOLD registers as described under "Control word".
 
 Clock, reset and scan ports
 ---------------------------
@@ -66,9 +67,12 @@ observes is valid with the tag of its PC.
 For a granted hit, ``ren_value`` is the row's last value, plus the
 sign-extended stride when the class is stride, and ``ren_stride``,
 ``ren_conf`` and ``ren_class`` are the row's fields. These are given whether or
-not a prediction is made. ``ren_predict`` is set for a granted hit whose class
-is last or stride and whose confidence is at least the threshold of the core
-copy in cycle t+5. In every other case ``ren_granted``, ``ren_hit``,
+not a prediction is made. ``ren_predict`` is set for a granted hit whose
+confidence is at least the threshold of the core copy in cycle t+5 and whose
+class is last, or stride while the stride disable of the core copy in cycle t+5
+is clear. The stride disable acts on ``ren_predict`` alone. Every other field
+of the result is the same whether it is set or clear, so training and the table
+contents do not depend on it. In every other case ``ren_granted``, ``ren_hit``,
 ``ren_predict``, ``ren_value``, ``ren_stride``, ``ren_conf`` and ``ren_class``
 are 0.
 
@@ -280,8 +284,8 @@ completes one cycle later at the earliest.
 ============================ ========================================= ==========================================
 Address                      Read                                      Write
 ============================ ========================================= ==========================================
-0x00 CTRL                    no wait. [0] predict enable, [1] CVU      waits until the core copy holds the word,
-                             enable, other bits 0                      no wait in core reset. Bits above [1] are
+0x00 CTRL                    no wait. Fields as in the CTRL table.     waits until the core copy holds the word,
+                                                                       no wait in core reset. Bits [31:3] are
                                                                        ignored.
 0x04 THRESHOLD               no wait. [2:0] threshold, other bits 0    as CTRL. Bits above [2] are ignored.
 0x10 + 4k, k = 0 to 9        waits for a fresh snapshot and returns    no wait, no effect, ``apb_pslverr`` 1
@@ -290,6 +294,21 @@ COUNTER k                    it. In core reset no wait, ``apb_prdata``
 any other address            no wait, ``apb_prdata`` 0,                no wait, no effect, ``apb_pslverr`` 1
                              ``apb_pslverr`` 1
 ============================ ========================================= ==========================================
+
+========= ================= ====== ===== =================================================
+CTRL bits Field             Access Reset Description
+========= ================= ====== ===== =================================================
+[0]       predict enable    RW     0     lookups can be granted while set
+[1]       CVU enable        RW     0     searches can hit and inserts be written while set
+[2]       stride disable    RW     0     a hit of class stride makes no prediction while
+                                         set
+[31:3]    reserved          RO     0     must be written 0. Writes are ignored, reads
+                                         return 0.
+========= ================= ====== ===== =================================================
+
+Software that writes 0 to CTRL bit [2] sees exactly the behaviour of release
+1.0. Software written for release 1.0 that sets CTRL bits above [1] must clear
+them, because in this release bit [2] stops stride predictions.
 
 CTRL resets to 0 and THRESHOLD to 2, both by ``presetn``. The counters reset
 to 0 by ``rst_n`` only, count modulo 2^32, and are not affected by ``presetn``.
@@ -328,7 +347,7 @@ edge until the completion, the value is exact.
 Control word
 ~~~~~~~~~~~~
 
-The core copy changes at one ``clk`` edge per change, all five bits together.
+The core copy changes at one ``clk`` edge per change, all six bits together.
 A write to CTRL or THRESHOLD completes only after the core copy holds the
 written word, or a word written after it. The core copy takes the new word at
 an edge after the write's setup edge and before its completion. Reads of CTRL
@@ -338,8 +357,8 @@ write completes.
 ============================================================== ==================================================
 Change in mid-traffic                                          Deterministic
 ============================================================== ==================================================
-lookups presented after the write completes                    use the new predict enable and threshold, until
-                                                               the next change
+lookups presented after the write completes                    use the new predict enable, threshold and stride
+                                                               disable, until the next change
 searches and inserts presented after the write completes       use the new CVU enable, until the next change
 a CVU enable write of 0 that completes                         every entry has been invalidated
 enable written 0 and then 1, back to back                      both reach the core, so the CVU is flushed
@@ -348,8 +367,13 @@ enable written 0 and then 1, back to back                      both reach the co
 Between the setup edge and the completion of a write, the edge at which the
 core copy changes is free. Each lookup, search and insert then sees either the
 old or the new word, and once one has seen the new word no later one sees the
-old. A lookup takes its enable in cycle t+1 and its threshold in cycle t+5, so
-it may take the enable of one word and the threshold of the next.
+old. A lookup takes its enable in cycle t+1 and its threshold and stride disable
+in cycle t+5, so it may take the enable of one word and the threshold and
+stride disable of the next. Its threshold and stride disable always come from
+one word. For a CTRL write that changes the stride disable, a granted
+stride-class hit whose cycle t+5 falls between the setup edge and the
+completion is therefore judged under either the old or the new bit, and once
+one lookup has taken the new bit no later lookup takes the old one.
 
 Resets
 ------
@@ -377,6 +401,18 @@ Port          After                   Last refused First accepted First results
 ``apb_``      ``presetn``             P1           P2             first completion at P3
 ============= ======================= ============ ============== ==============================================
 
+The table gives the control state after each reset alone.
+
+==================== ========================================== ==========================================
+State                ``rst_n`` alone                            ``presetn`` alone
+==================== ========================================== ==========================================
+CTRL, THRESHOLD      kept                                       0 and 2
+core copy            predict and CVU disabled, threshold 2,     kept until the loop carries CTRL 0 and
+                     stride disable 0, then the word of CTRL    THRESHOLD 2 to it
+                     and THRESHOLD by the loop before E257
+counters             0                                          kept
+==================== ========================================== ==========================================
+
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
@@ -384,13 +420,18 @@ At the first ``clk`` edge at which ``rst_n`` is low, every core flop is reset.
 From that edge all ``ren_`` and ``ren_cvu_`` outputs are 0 until the first
 results after E2. Lookups, trainings, searches and frees in flight are lost, and
 so are the queues, the CVU entries and the counters. The core copy becomes
-predict and CVU disabled with threshold 2. The request and acknowledge loop
-restarts and the core copy holds the APB registers' word again before E257,
-provided ``presetn`` is high and no control write is in progress. Inserts
-registered before E257 are therefore written or dropped depending on when the
-word arrives. From E257 on every outcome is deterministic.
+predict and CVU disabled with threshold 2 and stride disable 0. The request and
+acknowledge loop restarts and the core copy holds the APB registers' word again
+before E257, provided ``presetn`` is high and no control write is in progress.
+Inserts registered before E257 are therefore written or dropped depending on
+when the word arrives. From E257 on every outcome is deterministic. The lookup
+registered at E2, the first after the reset, is not granted and makes no
+prediction whatever the word. The lookup registered at E257 is the first that
+can be granted, and under the same conditions it takes the stride disable that
+CTRL holds.
 
-The APB side keeps running. CTRL and THRESHOLD keep their values. While the
+The APB side keeps running. CTRL and THRESHOLD keep their values, so a CTRL
+read returns the stride disable as written before the reset. While the
 APB side sees the core in reset, a write to CTRL or THRESHOLD completes without
 wait states and reaches the core after the reset, and a counter read completes
 without wait states with ``apb_pslverr`` 1 and ``apb_prdata`` 0. The APB side
@@ -407,9 +448,14 @@ At the first ``pclk`` edge at which ``presetn`` is low, the APB registers take
 their reset values, any transfer in progress is abandoned and the APB outputs
 become 0. No transfer is taken up to and including P1. The core domain keeps
 running with its current core copy, and the counters keep counting. The loop
-restarts after P1 and carries the disabled word with threshold 2 to the core no
-later than 16 ``pclk`` cycles after P2. The edge at which it arrives is free
-within that window.
+restarts after P1 and carries the disabled word with threshold 2 and stride
+disable 0 to the core no later than 16 ``pclk`` cycles after P2. The edge at
+which it arrives is free within that window, so a lookup presented in the
+first cycle after P2 sees either the old word or the disabled word, and once
+one lookup has seen the disabled word no later lookup sees the old one. A
+lookup that takes the old predict enable (set) in cycle t+1 and the disabled
+word in cycle t+5 is judged with threshold 2 and the stride disable clear, even
+when the old word had it set. A CTRL read taken at P2 returns 0.
 
 The core ports are not refused during or after ``presetn``, and the APB port is
 not refused during or after ``rst_n``. Both resets together act as each alone.
@@ -429,3 +475,21 @@ applied before functional use is resumed. Shift does not depend on the levels of
 ``scan_in`` is not read. After scan insertion, ``scan_in[k]`` feeds chain k and
 ``scan_out[k]`` is its last flop. Chains 0 to 7 are on ``clk`` and chain 8 on
 ``pclk``. Shift runs with both clocks at 10 ns.
+
+Release 1.0
+-----------
+
+Release 1.0 has no stride disable. Everything else in this document holds for
+it unchanged.
+
+============================ ========================================== ==========================================
+Item                         Release 1.0                                Release 1.1
+============================ ========================================== ==========================================
+CTRL bit [2]                 not stored. Writes are ignored, reads      stride disable, RW, 0 after ``presetn``
+                             return 0.
+CTRL bits [31:3]             ignored on write, read 0                   reserved, must be written 0, ignored on
+                                                                        write, read 0
+``ren_predict`` for a        set when its confidence is at least the    as release 1.0 while the stride disable
+granted stride-class hit     threshold                                  is clear, else 0
+core copy                    five bits                                  six bits, changing together
+============================ ========================================== ==========================================

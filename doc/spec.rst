@@ -30,7 +30,7 @@ Unit                                     Function
 ======================================== =============================================================
 ``lvp_lookup``                           dispatch input registers, bank decode, priority among lookups
 ``lvp_bank`` (eight copies)              request select, training queue with forwarding, macros, read capture
-``lvp_return``                           bank select, tag compare, stride add, threshold, output registers
+``lvp_return``                           bank select, tag compare, stride add, threshold and stride disable, output registers
 ``lvp_train``                            writeback input registers, row update, routing to the bank queues
 ``lvp_cvu``                              CVU entries, load searches, invalidations, frees and inserts
 ``lvp_apb``                              APB3 slave and registers
@@ -113,7 +113,7 @@ L1     dispatch input          north centre     tag hash, bank decode, priority,
 L2     bank request            bank channel     choice of lookup or queue head, macro inputs, queue row compare
 L3     macro clock             macros           macro access, selection of the queued row for forwarding
 L4     read capture (98 bits)  bank channel     transport toward the centre, pre-selection per slot and side
-L5     return                  centre           final select, tag compare, 64-bit stride add, threshold
+L5     return                  centre           final select, tag compare, 64-bit stride add, threshold and stride disable
 L6     prediction              north centre     transport to the edge
 L7     output                  north edge       drives the ``ren_`` ports
 ====== ======================= ================ ===============================================================
@@ -130,8 +130,12 @@ L3. The lookup hits when the row is valid and its tag equals the lookup's tag.
 For a granted hit the value returned is the last value, plus the sign-extended
 stride when the class is stride. It is returned for every class, whether or not
 a prediction is made, because training derives the stored value from it. A
-prediction is made for a granted hit whose class is last or stride and whose
-confidence is at least the threshold in effect in the cycle after L5.
+prediction is made for a granted hit whose confidence is at least the threshold
+and whose class is last, or stride while the stride disable is clear. The
+threshold and the stride disable are both taken from the core copy in the cycle
+after L5. The stride disable clears the prediction bit alone, so the value and
+the snapshot, and with them training and the table contents, do not depend on
+it.
 
 Each result carries a snapshot that the core returns with the training of the
 same load.
@@ -264,10 +268,13 @@ registers. Addresses are byte addresses, and bits [1:0] are ignored.
 ========================= =========== ====== ====================================== ===================
 Address                   Register    Access Fields                                 Reset
 ========================= =========== ====== ====================================== ===================
-0x00                      CTRL        RW     [0] predict enable, [1] CVU enable     0, by ``presetn``
+0x00                      CTRL        RW     [0] predict enable, [1] CVU enable,    0, by ``presetn``
+                                             [2] stride disable, [31:3] reserved
 0x04                      THRESHOLD   RW     [2:0] confidence threshold             2, by ``presetn``
 0x10 + 4k, k = 0 to 9     COUNTER k   RO     [31:0] event count, wrapping           0, by ``rst_n``
 ========================= =========== ====== ====================================== ===================
+
+The reserved CTRL bits must be written 0. They are ignored and read 0.
 
 === ========================= ==========================================================
 k   Counter                   Event
@@ -284,15 +291,27 @@ k   Counter                   Event
 9   CVU inserts               an insert written to an entry
 === ========================= ==========================================================
 
-The counters live in the core domain. The control word (threshold, CVU enable,
-predict enable) crosses to ``clk`` by a free-running four-phase request and
-acknowledge loop with two-flop synchronisers. At each round trip the ``pclk``
-side loads a held copy of the newest word and raises the request. The ``clk``
-side, on the synchronised request, takes the word into its core copy, takes a
-snapshot of all ten counters and raises the acknowledge. The ``pclk`` side then
-takes the snapshot and drops the request, and the ``clk`` side drops the
-acknowledge. The data is stable while the request or acknowledge that carries it
-is up.
+The counters live in the core domain. The control word crosses to ``clk`` by a
+free-running four-phase request and acknowledge loop with two-flop
+synchronisers. At each round trip the ``pclk`` side loads a held copy of the
+newest word and raises the request. The ``clk`` side, on the synchronised
+request, takes the word into its core copy, takes a snapshot of all ten
+counters and raises the acknowledge. The ``pclk`` side then takes the snapshot
+and drops the request, and the ``clk`` side drops the acknowledge. The data is
+stable while the request or acknowledge that carries it is up. The core copy
+takes all six bits of the word at one ``clk`` edge.
+
+======= ================ ==================
+Bits    Field            Register
+======= ================ ==================
+[0]     predict enable   CTRL [0]
+[1]     CVU enable       CTRL [1]
+[4:2]   threshold        THRESHOLD [2:0]
+[5]     stride disable   CTRL [2]
+======= ================ ==================
+
+Release 1.0 had the five bits [4:0]. The stride disable was appended as the
+highest bit so that the other bits kept their places and names.
 
 A write to CTRL or THRESHOLD completes only after a round trip launched after
 the write has delivered the word to the core. Two writes in quick succession
@@ -320,10 +339,11 @@ transfer completes at P3 at the earliest.
 Reset        Clock   Effect when asserted alone
 ============ ======= ==========================================================================
 ``rst_n``    clk     clears pipelines, queues, CVU, counters and the core copy of the control
-                     word (disabled, threshold 2), then runs the sweep. The loop delivers the
-                     APB word again before the sweep ends.
-``presetn``  pclk    returns CTRL and THRESHOLD to their reset values. The loop then carries
-                     the disabled word to the core. The core domain runs on.
+                     word (disabled, threshold 2, stride disable 0), then runs the sweep. The
+                     loop delivers the APB word again before the sweep ends.
+``presetn``  pclk    returns CTRL, the stride disable included, and THRESHOLD to their reset
+                     values. The loop then carries the disabled word to the core. The core
+                     domain runs on with its old word until that word arrives.
 ============ ======= ==========================================================================
 
 The sweep writes metadata row k at edge E(2+k), so rows 0 to 255 are written at
@@ -642,3 +662,60 @@ reference model,
 and ``FIGURE lookup_latency_min`` and ``lookup_latency_max``, the cycles from
 lookup to result over every bank and slot. The targets are at least three
 predictions and five searches a cycle, and a latency of seven cycles for every bank and slot.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the stride disable, CTRL bit [2], to release 1.0 (commit
+817f14f, layout run pd65). It lets software stop stride predictions and keep
+last-value predictions. The change was made as a functional ECO on the routed
+layout of release 1.0. The RTL and scripts of release 1.0 stay as released, so
+that make still rebuilds that database, and the RTL and testbench changes are
+kept as patches that the build applies to copies of them. The patched RTL is
+synthesised only to serve as the reference for equivalence.
+
+================================ ======== ==========================================================
+Added                            Clock    Content
+================================ ======== ==========================================================
+CTRL bit [2]                     ``pclk`` flop with a reset gate and a write-enable multiplexer
+held word bit [5]                ``pclk`` flop with a load multiplexer, loaded at each round launch
+core copy bit [5]                ``clk``  flop with a reset gate and a capture multiplexer
+CTRL read data                            bit [2] into the read-data multiplexer
+prediction gate, each slot                about two cells that clear the prediction bit of a
+                                          stride-class hit while the core copy bit is set
+hold buffers                              on the new paths where hold repair needs them
+================================ ======== ==========================================================
+
+The kit's scan flops have neither a reset pin nor a load enable, so every new
+flop brings its own reset gate or enable multiplexer. The stride class of a
+slot is the OR of its west and east return registers, so the gate takes about
+two cells a slot. It sits after the threshold compare and off the 64-bit add.
+The core copy bit lies beside the threshold's
+core copy and fans out to the three slots in the centre as the threshold does.
+The ECO run record gives the cells added.
+
+The ECO script finds its objects by query on the release 1.0 database. It adds
+and connects the cells, naming each new flop and its output net as the
+synthesis of the patched RTL names them, and places them in free sites next to
+their neighbours without moving any cell of release 1.0. Each new flop joins a
+clock-tree leaf of its own clock nearby and is spliced into a chain of that
+clock where the chain's order of leaf arrival still holds. The script then
+reroutes only the nets it touched, times both corners on the extracted wires,
+repairs hold and setup with every cell of release 1.0 locked and the flow's
+margins, and fails on any violation left. The chain report and the scan shift
+check are rebuilt from the ECO netlist.
+
+The ECO has its own sign-off configuration. It lists the patched RTL, includes
+the limits of ``lvp``, and repeats the crossing, scan and allowance entries of
+``lvp``, because the configuration of ``lvp`` names the files of release 1.0
+and cannot be included. It adds a ``[frozen]`` table against the release 1.0
+database (outline, ports, pins and their order, and no cell of release 1.0
+moved) and its own targets for cells added, cells moved and nets rerouted.
+These targets are counted at gate level, hold buffers included,
+before the first ECO run. The hand-off views of release 1.1 come from the ECO
+layout.
+
+A database of release 1.0 has none of the three flops. It does not store CTRL
+bit [2], so writes of it are ignored, reads return 0, and stride predictions
+are always made when enabled. The interface specification, section
+"Release 1.0", lists the differences seen at the ports.
