@@ -20,6 +20,8 @@ FORCE:
 include tools/flow.mk
 include tools/xcheck.mk
 include tools/eco.mk
+include eco/stride.mk
+include tools/stride.mk
 include scripts/checks.mk
 
 # the views come from the layout after the ECO, whose flow folder holds it as 6_final
