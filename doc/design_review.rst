@@ -199,11 +199,72 @@ Review of the release 1.1 specification
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification of release 1.1, in the Denpasar-LVP specification and the
-interface specification, is reviewed by a reader who has only the requirements
-and the specification of the change. That review has not taken place yet, and
-its findings will be recorded in the table below.
+interface specification, was reviewed by reading, by a reader who had only the
+requirements and the specification of the change, before the RTL patch was
+written. The specification was mended for every finding.
 
-==== ============== ======== ========================= ========== ======
-ID   Failing case   Severity Fix, or reason for none   Covered by Status
-==== ============== ======== ========================= ========== ======
-==== ============== ======== ========================= ========== ======
+.. csv-table::
+   :header-rows: 1
+   :widths: 5, 38, 8, 30, 14, 5
+
+   "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   "S1", "After ``presetn`` alone, a CTRL write at P2 sets bit [2] again. The first
+   round can carry the written word, so the core copy never holds the disabled word that
+   the reset rule promised, and a checker that expects it fails.", "medium", "A CTRL or
+   THRESHOLD write taken at P2 or later takes the core copy from the old word either to
+   the written word or through the disabled word to it, and completes as any write. No
+   later lookup sees an older word.", "``test=stride_resets``,
+   ``test=stride_mid_traffic``", "not run"
+   "S2", "The reset of the held word was not stated. Were it reset by ``presetn`` just
+   after a round raised its request, the core could take a word never written (disabled,
+   threshold 2, stride disable 1).", "medium", "The held word has no reset in any of its
+   six bits. It is loaded at every launch and read by the core only while the request is
+   up. Bit [5] has an enable multiplexer and no reset.", "``test=stride_resets``
+   (``presetn`` during a round)", "not run"
+   "S3", "The gate took the OR of the west and east return registers, which is the
+   slot's class only if the side that does not serve it holds 0. A gate of two cells
+   could test class bit [1] alone and predict on class 3. An RTL patch and an ECO that
+   build different functions fail equivalence.", "medium", "The return register of the
+   side that does not serve a slot holds 0. The rule is given once as a formula, and the
+   RTL patch and the ECO build exactly it. Class 3 makes no prediction.", "equivalence
+   and ``rtl`` checks of ``signoff/lvp_eco.toml``, ``test=stride_disable`` (rows on both
+   sides, last and stride, alternating)", "not run"
+   "S4", "The targets for cells added, cells moved and nets rerouted had no figures, and
+   hold buffers are known only after repair, so the goals could be set from the first
+   ECO run.", "medium", "Cells added 18 to 21 (3 flops, 15 gates, up to 3 hold buffers
+   allowed from the hold slack at FF of the neighbouring registers, 13.8 to 37.9 ps),
+   cells moved 0, nets rerouted at most 44.", "goals ``cells_added``, ``cells_moved``
+   and ``nets_rerouted`` of ``signoff/lvp_eco.toml``", "not run"
+   "S5", "Each lookup was said to see the old or the new word in order, yet a lookup of
+   cycle t takes the new threshold at t+5 while one of cycle t+2 takes the old enable at
+   t+3.", "low", "Fields are ordered by the cycle in which they are used. Every field
+   taken after the edge at which the core copy changes comes from the new word, and
+   every field taken before it from the old
+   one.", "``test=stride_mid_traffic``", "not run"
+   "S6", "The prose rule for a prediction, with a comma between last and stride, parses
+   two ways.", "low", "The prose of both documents matches the prediction
+   formula.", "``test=stride_disable``", "not run"
+   "S7", "Software that writes 0 to bit [2] was said to see release 1.0, which is false
+   while an earlier write that set the bit still holds. A rule that release 1.0 software
+   must clear the bit cannot be tested.", "low", "Software whose every CTRL write since
+   ``presetn`` has bit [2] at 0 sees exactly release 1.0. Software that wrote bit [2] as
+   1 loses stride predictions, the only
+   incompatibility.", "``test=stride_compat``", "not run"
+   "S8", "What a release 1.0 database lacks named only the three flops, and stride
+   predictions were said to be always made when enabled.", "low", "The list adds their
+   gates, the three prediction gates, bit [2] at the read-data multiplexer, any hold
+   buffers and the chain places (``clk`` chain one flop shorter, ``pclk`` chain two). A
+   stride-class hit predicts under the same rule as a last-class hit.", "release 1.1
+   section of the integration notes", "not run"
+   "S9", "After ``rst_n`` alone, outcomes from E257 on were said to be deterministic
+   without the conditions that ``presetn`` or a control write breaks.", "low", "Both
+   documents state it under the same conditions as the word's delivery (``presetn``
+   high, no control write in progress).", "``test=stride_resets``,
+   ``test=stride_mid_traffic``", "not run"
+   "S10", "Repeated crossing and scan entries that named the five-bit word and the chain
+   lengths of release 1.0 would leave bit [5] unlisted. The patched RTL was synthesised
+   only for equivalence, yet its names also name the new flops.", "low", "The held-word
+   crossing names the whole word. The chain report is rebuilt from the ECO netlist. The
+   new flops and their nets take the names of the synthesis, and the ``rtl`` check
+   compares the ECO netlist with the patched RTL.", "crossings, equivalence and ``rtl``
+   checks of ``signoff/lvp_eco.toml``, scan shift check on the ECO netlist", "not run"

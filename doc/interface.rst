@@ -67,14 +67,15 @@ observes is valid with the tag of its PC.
 For a granted hit, ``ren_value`` is the row's last value, plus the
 sign-extended stride when the class is stride, and ``ren_stride``,
 ``ren_conf`` and ``ren_class`` are the row's fields. These are given whether or
-not a prediction is made. ``ren_predict`` is set for a granted hit whose
-confidence is at least the threshold of the core copy in cycle t+5 and whose
-class is last, or stride while the stride disable of the core copy in cycle t+5
-is clear. The stride disable acts on ``ren_predict`` alone. Every other field
-of the result is the same whether it is set or clear, so training and the table
-contents do not depend on it. In every other case ``ren_granted``, ``ren_hit``,
-``ren_predict``, ``ren_value``, ``ren_stride``, ``ren_conf`` and ``ren_class``
-are 0.
+not a prediction is made. ``ren_predict`` is set for a granted hit of class
+last or stride whose confidence is at least the threshold, unless its class is
+stride and the stride disable is set. The threshold and the stride disable are
+those of the core copy in cycle t+5. The specification's section "Lookup"
+gives the rule as a formula. The stride disable acts on ``ren_predict`` alone.
+Every other field of the result is the same whether it is set or clear, so
+training and the table contents do not depend on it. In every other case
+``ren_granted``, ``ren_hit``, ``ren_predict``, ``ren_value``, ``ren_stride``,
+``ren_conf`` and ``ren_class`` are 0.
 
 The row that a granted lookup presented in cycle u observes is the row written
 by the newest training to that row that was presented in a cycle up to u and
@@ -306,9 +307,10 @@ CTRL bits Field             Access Reset Description
                                          return 0.
 ========= ================= ====== ===== =================================================
 
-Software that writes 0 to CTRL bit [2] sees exactly the behaviour of release
-1.0. Software written for release 1.0 that sets CTRL bits above [1] must clear
-them, because in this release bit [2] stops stride predictions.
+Software whose every CTRL write since ``presetn`` has bit [2] at 0 sees exactly
+the behaviour of release 1.0. Release 1.0 ignored bit [2], so software that
+wrote it as 1 loses stride predictions in release 1.1. This is the only
+incompatibility.
 
 CTRL resets to 0 and THRESHOLD to 2, both by ``presetn``. The counters reset
 to 0 by ``rst_n`` only, count modulo 2^32, and are not affected by ``presetn``.
@@ -365,15 +367,17 @@ enable written 0 and then 1, back to back                      both reach the co
 ============================================================== ==================================================
 
 Between the setup edge and the completion of a write, the edge at which the
-core copy changes is free. Each lookup, search and insert then sees either the
-old or the new word, and once one has seen the new word no later one sees the
-old. A lookup takes its enable in cycle t+1 and its threshold and stride disable
-in cycle t+5, so it may take the enable of one word and the threshold and
-stride disable of the next. Its threshold and stride disable always come from
-one word. For a CTRL write that changes the stride disable, a granted
-stride-class hit whose cycle t+5 falls between the setup edge and the
-completion is therefore judged under either the old or the new bit, and once
-one lookup has taken the new bit no later lookup takes the old one.
+core copy changes is free. A lookup takes its enable in cycle t+1 and its
+threshold and stride disable in cycle t+5, and a search or insert takes its CVU
+enable in cycle n+1. Every field taken in a cycle after the edge at which the
+core copy changes comes from the new word, and every field taken in a cycle
+before it from the old one. A lookup may therefore take the enable of one word
+and the threshold and stride disable of the next. Its threshold and stride
+disable always come from one word. For a CTRL write that changes the stride
+disable, a granted stride-class hit whose cycle t+5 falls between the setup
+edge and the completion is therefore judged under either the old or the new
+bit, and once one lookup has taken the new bit no later lookup takes the old
+one.
 
 Resets
 ------
@@ -408,8 +412,8 @@ State                ``rst_n`` alone                            ``presetn`` alon
 ==================== ========================================== ==========================================
 CTRL, THRESHOLD      kept                                       0 and 2
 core copy            predict and CVU disabled, threshold 2,     kept until the loop carries CTRL 0 and
-                     stride disable 0, then the word of CTRL    THRESHOLD 2 to it
-                     and THRESHOLD by the loop before E257
+                     stride disable 0, then the word of CTRL    THRESHOLD 2, or a word written from P2
+                     and THRESHOLD by the loop before E257      on, to it
 counters             0                                          kept
 ==================== ========================================== ==========================================
 
@@ -424,11 +428,11 @@ predict and CVU disabled with threshold 2 and stride disable 0. The request and
 acknowledge loop restarts and the core copy holds the APB registers' word again
 before E257, provided ``presetn`` is high and no control write is in progress.
 Inserts registered before E257 are therefore written or dropped depending on
-when the word arrives. From E257 on every outcome is deterministic. The lookup
-registered at E2, the first after the reset, is not granted and makes no
-prediction whatever the word. The lookup registered at E257 is the first that
-can be granted, and under the same conditions it takes the stride disable that
-CTRL holds.
+when the word arrives. From E257 on, under the same conditions, every outcome
+is deterministic. The lookup registered at E2, the first after the reset, is
+not granted and makes no prediction whatever the word. The lookup registered at
+E257 is the first that can be granted, and under the same conditions it takes
+the stride disable that CTRL holds.
 
 The APB side keeps running. CTRL and THRESHOLD keep their values, so a CTRL
 read returns the stride disable as written before the reset. While the
@@ -450,12 +454,18 @@ become 0. No transfer is taken up to and including P1. The core domain keeps
 running with its current core copy, and the counters keep counting. The loop
 restarts after P1 and carries the disabled word with threshold 2 and stride
 disable 0 to the core no later than 16 ``pclk`` cycles after P2. The edge at
-which it arrives is free within that window, so a lookup presented in the
-first cycle after P2 sees either the old word or the disabled word, and once
-one lookup has seen the disabled word no later lookup sees the old one. A
-lookup that takes the old predict enable (set) in cycle t+1 and the disabled
-word in cycle t+5 is judged with threshold 2 and the stride disable clear, even
-when the old word had it set. A CTRL read taken at P2 returns 0.
+which it arrives is free within that window, and fields are taken from the old
+and the disabled word by the cycle in which they are used, as under "Control
+word". A lookup that takes the old predict enable (set) in cycle t+1 and the
+disabled word in cycle t+5 is therefore judged with threshold 2 and the stride
+disable clear, even when the old word had it set. A CTRL read taken at P2
+returns 0.
+
+A CTRL or THRESHOLD write taken at P2 or later can overtake the disabled word.
+The core copy then goes from the old word either to the written word or
+through the disabled word (CTRL 0, THRESHOLD 2) to it, and the write completes
+as any write. Either way the fields are taken by the cycle in which they are
+used, so no later lookup sees an older word.
 
 The core ports are not refused during or after ``presetn``, and the APB port is
 not refused during or after ``rst_n``. Both resets together act as each alone.

@@ -129,13 +129,23 @@ training queue as the queue stands after edge L3, or else the macro data read at
 L3. The lookup hits when the row is valid and its tag equals the lookup's tag.
 For a granted hit the value returned is the last value, plus the sign-extended
 stride when the class is stride. It is returned for every class, whether or not
-a prediction is made, because training derives the stored value from it. A
-prediction is made for a granted hit whose confidence is at least the threshold
-and whose class is last, or stride while the stride disable is clear. The
-threshold and the stride disable are both taken from the core copy in the cycle
-after L5. The stride disable clears the prediction bit alone, so the value and
-the snapshot, and with them training and the table contents, do not depend on
-it.
+a prediction is made, because training derives the stored value from it. The
+prediction bit is formed as follows, with the threshold (``thr``) and the
+stride disable both taken from the core copy in the cycle after L5.
+
+::
+
+   ren_predict = granted & hit & (conf >= thr) & (class == last | class == stride)
+               & ~(stride_disable & (west_stride | east_stride))
+
+Here ``west_stride`` and ``east_stride`` are the slot's L5 return registers
+that hold "the class of the row from that side is stride" (class code 2). The
+return register of the side that does not serve a slot holds 0, because the
+pre-selection ORs only the banks of its side that the slot selected, and a slot
+that is not granted selects none. Class 3 is never written and makes no
+prediction. The stride disable clears the prediction bit alone, so the value
+and the snapshot, and with them training and the table contents, do not depend
+on it.
 
 Each result carries a snapshot that the core returns with the training of the
 same load.
@@ -298,8 +308,10 @@ newest word and raises the request. The ``clk`` side, on the synchronised
 request, takes the word into its core copy, takes a snapshot of all ten
 counters and raises the acknowledge. The ``pclk`` side then takes the snapshot
 and drops the request, and the ``clk`` side drops the acknowledge. The data is
-stable while the request or acknowledge that carries it is up. The core copy
-takes all six bits of the word at one ``clk`` edge.
+stable while the request or acknowledge that carries it is up. The held word
+has no reset in any of its six bits. It is loaded at every launch and read by
+the core only while the request is up. The core copy takes all six bits of the
+word at one ``clk`` edge.
 
 ======= ================ ==================
 Bits    Field            Register
@@ -339,11 +351,14 @@ transfer completes at P3 at the earliest.
 Reset        Clock   Effect when asserted alone
 ============ ======= ==========================================================================
 ``rst_n``    clk     clears pipelines, queues, CVU, counters and the core copy of the control
-                     word (disabled, threshold 2, stride disable 0), then runs the sweep. The
-                     loop delivers the APB word again before the sweep ends.
+                     word (disabled, threshold 2, stride disable 0), then runs the sweep.
+                     While ``presetn`` is high and no control write is in progress, the loop
+                     delivers the APB word again before the sweep ends, so under the same
+                     conditions every outcome from E257 on is deterministic.
 ``presetn``  pclk    returns CTRL, the stride disable included, and THRESHOLD to their reset
-                     values. The loop then carries the disabled word to the core. The core
-                     domain runs on with its old word until that word arrives.
+                     values. The loop then carries the disabled word, or a word written from
+                     P2 on, to the core. The core domain runs on with its old word until
+                     then.
 ============ ======= ==========================================================================
 
 The sweep writes metadata row k at edge E(2+k), so rows 0 to 255 are written at
@@ -672,50 +687,69 @@ last-value predictions. The change was made as a functional ECO on the routed
 layout of release 1.0. The RTL and scripts of release 1.0 stay as released, so
 that make still rebuilds that database, and the RTL and testbench changes are
 kept as patches that the build applies to copies of them. The patched RTL is
-synthesised only to serve as the reference for equivalence.
+synthesised as the reference for equivalence, and the new flops and their
+output nets take the names that this synthesis gives them.
 
 ================================ ======== ==========================================================
 Added                            Clock    Content
 ================================ ======== ==========================================================
 CTRL bit [2]                     ``pclk`` flop with a reset gate and a write-enable multiplexer
-held word bit [5]                ``pclk`` flop with a load multiplexer, loaded at each round launch
+held word bit [5]                ``pclk`` flop with an enable multiplexer and no reset, loaded at each
+                                          round launch
 core copy bit [5]                ``clk``  flop with a reset gate and a capture multiplexer
 CTRL read data                            bit [2] into the read-data multiplexer
-prediction gate, each slot                about two cells that clear the prediction bit of a
-                                          stride-class hit while the core copy bit is set
+prediction gate, each slot                clears the prediction bit of a stride-class hit while
+                                          the core copy bit is set
 hold buffers                              on the new paths where hold repair needs them
 ================================ ======== ==========================================================
 
 The kit's scan flops have neither a reset pin nor a load enable, so every new
-flop brings its own reset gate or enable multiplexer. The stride class of a
-slot is the OR of its west and east return registers, so the gate takes about
-two cells a slot. It sits after the threshold compare and off the 64-bit add.
-The core copy bit lies beside the threshold's
-core copy and fans out to the three slots in the centre as the threshold does.
-The ECO run record gives the cells added.
+flop brings its own reset gate or enable multiplexer. The prediction gate of
+a slot forms the last term of the formula in section "Lookup" from the OR of
+``west_stride`` and ``east_stride``. It sits after the threshold compare and
+off the 64-bit add. The RTL patch and the ECO build exactly the function of
+that formula. The core copy bit lies beside the threshold's core copy and fans
+out to the three slots in the centre as the threshold does.
 
 The ECO script finds its objects by query on the release 1.0 database. It adds
-and connects the cells, naming each new flop and its output net as the
-synthesis of the patched RTL names them, and places them in free sites next to
-their neighbours without moving any cell of release 1.0. Each new flop joins a
-clock-tree leaf of its own clock nearby and is spliced into a chain of that
-clock where the chain's order of leaf arrival still holds. The script then
+and connects the cells under the names that the synthesis gives them, and
+places them in free sites next to their neighbours without moving any cell of
+release 1.0. Each new flop joins a clock-tree leaf of its own clock nearby and
+is spliced into a chain of that clock where the chain's order of leaf arrival
+still holds. The script then
 reroutes only the nets it touched, times both corners on the extracted wires,
 repairs hold and setup with every cell of release 1.0 locked and the flow's
-margins, and fails on any violation left. The chain report and the scan shift
-check are rebuilt from the ECO netlist.
+margins, and fails on any violation left.
 
 The ECO has its own sign-off configuration. It lists the patched RTL, includes
 the limits of ``lvp``, and repeats the crossing, scan and allowance entries of
 ``lvp``, because the configuration of ``lvp`` names the files of release 1.0
-and cannot be included. It adds a ``[frozen]`` table against the release 1.0
-database (outline, ports, pins and their order, and no cell of release 1.0
-moved) and its own targets for cells added, cells moved and nets rerouted.
-These targets are counted at gate level, hold buffers included,
-before the first ECO run. The hand-off views of release 1.1 come from the ECO
-layout.
+and cannot be included. The crossing entry of the held word names the whole
+word, so it covers bit [5]. The chain report and the scan shift check are
+rebuilt from the ECO netlist, and the ``rtl`` check compares the ECO netlist
+with the patched RTL. The configuration adds a ``[frozen]`` table against the
+release 1.0 database (outline, ports, pins and their order, and no cell of
+release 1.0 moved) and the following targets.
 
-A database of release 1.0 has none of the three flops. It does not store CTRL
-bit [2], so writes of it are ignored, reads return 0, and stride predictions
-are always made when enabled. The interface specification, section
-"Release 1.0", lists the differences seen at the ports.
+=============== ============ ==================================================
+Target          Value        Count
+=============== ============ ==================================================
+cells added     18 to 21     3 flops, 15 gates and up to 3 hold buffers
+cells moved     0
+nets rerouted   at most 44   41 nets that the change touches, one more for each
+                             hold buffer
+=============== ============ ==================================================
+
+The allowance of three hold buffers was fixed before the first ECO run from
+the hold slack at FF of the neighbouring release 1.0 registers whose structure
+the new ones copy, 13.8 to 37.9 ps against the 10 ps margin. The hand-off views
+of release 1.1 come from the ECO layout.
+
+A database of release 1.0 lacks the three flops and their gates, the three
+prediction gates, bit [2] at the read-data multiplexer and any hold buffers of
+the ECO. It also lacks the new flops' places in one ``clk`` chain and in the
+``pclk`` chain, so that ``clk`` chain is one flop shorter and the ``pclk``
+chain two flops shorter. It does not store CTRL bit [2], so writes of it are
+ignored, reads return 0, and a stride-class hit predicts under the same rule as
+a last-class hit. The interface specification, section "Release 1.0", lists
+the differences seen at the ports.
