@@ -231,7 +231,7 @@ written. The specification was mended for every finding.
    sides, last and stride, alternating)", "not run"
    "S4", "The targets for cells added, cells moved and nets rerouted had no figures, and
    hold buffers are known only after repair, so the goals could be set from the first
-   ECO run.", "medium", "Cells added 18 to 21 (3 flops, 15 gates, up to 3 hold buffers
+   ECO run.", "medium", "Cells added 15 to 18 (3 flops, 12 gates, up to 3 hold buffers
    allowed from the hold slack at FF of the neighbouring registers, 13.8 to 37.9 ps),
    cells moved 0, nets rerouted at most 44.", "goals ``cells_added``, ``cells_moved``
    and ``nets_rerouted`` of ``signoff/lvp_eco.toml``", "not run"

@@ -712,8 +712,10 @@ that formula. The core copy bit lies beside the threshold's core copy and fans
 out to the three slots in the centre as the threshold does.
 
 The ECO script finds its objects by query on the release 1.0 database. It adds
-and connects the cells under the names that the synthesis gives them, and
-places them in free sites next to their neighbours without moving any cell of
+and connects the cells, names each new flop as the synthesis of the patched RTL
+names it, and gives each flop's output net the register's name, because the
+numbered names that synthesis gives those nets belong to other nets of the
+release 1.0 layout. It places them in free sites next to their neighbours without moving any cell of
 release 1.0. Each new flop joins a clock-tree leaf of its own clock nearby and
 is spliced into a chain of that clock where the chain's order of leaf arrival
 still holds. The script then
@@ -734,7 +736,7 @@ release 1.0 moved) and the following targets.
 =============== ============ ==================================================
 Target          Value        Count
 =============== ============ ==================================================
-cells added     18 to 21     3 flops, 15 gates and up to 3 hold buffers
+cells added     15 to 18     3 flops, 12 gates and up to 3 hold buffers
 cells moved     0
 nets rerouted   at most 44   41 nets that the change touches, one more for each
                              hold buffer
