@@ -1,15 +1,16 @@
-# testbench runs, with the file list, top and runs taken from design.json
+# testbench runs, with the file list, top and runs taken from the design description
 
 SIM_BUILD ?= build/tb
+SIM_DESIGN ?= design.json
 SIM_PERIOD ?= 1.111
 SIM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_256x34.v tb/models/icg_cells.v
 
-design_field = $(shell python3 -c 'import json; d=json.load(open("design.json")); v=d$(1); print(" ".join(v) if isinstance(v, list) else v)')
+design_field = $(shell python3 -c 'import json; d=json.load(open("$(SIM_DESIGN)")); v=d$(1); print(" ".join(v) if isinstance(v, list) else v)')
 
 SIM_RTL := $(call design_field,["files"])
 SIM_BENCH := $(call design_field,["bench"]["files"])
 SIM_TOP := $(call design_field,["bench"]["top"])
-SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("design.json"))["bench"]["plusargs"]))')
+SIM_RUNS := $(shell python3 -c 'import json; print(" ".join(p.replace(" ", ",") for p in json.load(open("$(SIM_DESIGN)"))["bench"]["plusargs"]))')
 SIM_FILES := $(SIM_RTL) $(SIM_MODELS) $(SIM_BENCH)
 
 VERILATOR_DIR := $(SIM_BUILD)/verilator
@@ -18,7 +19,7 @@ VERILATOR_FLAGS := --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESC
 
 .PHONY: bench bench-verilator bench-one
 
-$(SIM_BUILD)/files.f: design.json $(SIM_FILES)
+$(SIM_BUILD)/files.f: $(SIM_DESIGN) $(SIM_FILES)
 	@mkdir -p $(SIM_BUILD)/logs
 	@printf '%s\n' $(SIM_FILES) > $@
 
