@@ -54,15 +54,11 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=priority",
-      "+test=queue",
-      "+test=classify",
-      "+test=hit_value",
-      "+test=cvu",
-      "+test=store_at_write",
+      "+test=priority+queue",
+      "+test=classify+hit_value",
+      "+test=cvu+store_at_write",
       "+test=apb",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=core_reset+apb_reset",
       "+test=stride_disable",
       "+test=stride_mid_traffic",
       "+test=stride_resets",
