@@ -28,6 +28,8 @@ $(STRIDE_OUTPUTS) &: $(STAMP_DIR)/stride_eco.sha256
 	$(STRIDE_ORFS) do-gds > $(STRIDE_DIR)/gds.log 2>&1 || { tail -20 $(STRIDE_DIR)/gds.log; exit 1; }
 	for kind in odb def v gds; do cp $(STRIDE_RESULTS)/6_final.$$kind $(STRIDE_DIR)/$(DESIGN_NAME).$$kind || exit 1; done
 
+$(addprefix $(STRIDE_RESULTS)/6_final.,odb def v gds): $(STRIDE_OUTPUTS) ;
+
 .PHONY: stride-eco
 stride-eco: $(STRIDE_OUTPUTS)
 
