@@ -38,6 +38,8 @@ bench:
 	@echo "the simulator's targets (tools/sim.mk) are missing"; exit 1
 endif
 
+include tests/stride_mutants/mutants.mk
+
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 else
@@ -66,17 +68,31 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci_steps.sh
 
-# The whole sign-off from a clean checkout: every stage to the stream, the
-# ECO, the hand-off views, the sign-off command, then the project's own checks
-# of the final layout. Each step runs even when one before it fails, and any
-# failure fails the target. SIGNOFF_ARGS="--release --record" makes a release.
+# The whole sign-off from a clean checkout: release 1.0 to its stream and
+# its timing ECO, the stride disable ECO of release 1.1 on that layout, the
+# hand-off views of both, then for each release the sign-off command and the
+# project's own checks of its final layout. Each step runs even when one
+# before it fails, and any failure fails the target. The sign-off command
+# refuses --record beside --release, so SIGNOFF_ARGS="--release --record"
+# makes a recording run and then a release run of each configuration.
 SIGNOFF_ARGS ?=
-signoff: eco handoff
+SIGNOFF_RUNS = $(if $(and $(filter --release,$(SIGNOFF_ARGS)),$(filter --record,$(SIGNOFF_ARGS))),\
+  "$(filter-out --release,$(SIGNOFF_ARGS))" "$(filter-out --record,$(SIGNOFF_ARGS))","$(SIGNOFF_ARGS)")
+signoff: eco handoff stride-eco stride-handoff
 	status=0; \
-	signoff run signoff/lvp.toml -j $(FLOW_THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for args in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/lvp.toml -j $(FLOW_THREADS) $$args || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(ECO_DIR)/$(DESIGN_NAME).v CHECK_DEF=$(ECO_DIR)/$(DESIGN_NAME).def || status=1; \
 	$(MAKE) --no-print-directory abstract-check || status=1; \
 	$(MAKE) --no-print-directory clock_check CLOCK_STAGE=6_final FLOW_WORK=$(ECO_WORK) || status=1; \
+	for args in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/lvp_eco.toml -j $(FLOW_THREADS) $$args || status=1; \
+	done; \
+	$(MAKE) --no-print-directory stride-own-checks || status=1; \
+	$(MAKE) --no-print-directory stride-abstract-check || status=1; \
+	$(MAKE) --no-print-directory stride-clock-check || status=1; \
+	$(MAKE) --no-print-directory stride-rerouted || status=1; \
 	exit $$status
 
 # power feed points at the bumps, on the routed grid's M9 straps

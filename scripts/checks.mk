@@ -4,7 +4,7 @@ ifndef FLOW_RESULTS
 $(error scripts/checks.mk reads the flow's settings, so include it after tools/flow.mk)
 endif
 
-CHECKS_DIR := build/checks
+CHECKS_DIR ?= build/checks
 CHECKS_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # the layout after the ECO once it exists, else the routed one, else the placed one
@@ -37,8 +37,9 @@ latency-check:
 floorplan-check:
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --chains
 
+CHECK_RTL ?= rtl
 four-state-check:
-	bash tests/xcheck/run.sh
+	bash tests/xcheck/run.sh $(CHECK_RTL)
 
 # every check runs, and any failure fails the target at the end
 OWN_CHECKS := scan-shift vt-check utilisation-check latency-check floorplan-check four-state-check
