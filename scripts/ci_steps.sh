@@ -1,5 +1,6 @@
 #!/bin/bash
-# Each landing: lock, design, bench, coverage and mutants in sign-off, the flow
+# Each landing: lock, design, bench, coverage and mutants in sign-off for both
+# releases, the mutants of the release 1.1 change, the flow
 # through global and detailed placement with its own checks, the equivalence
 # of that netlist, the early sign-off on its DEF and the floorplan and scan
 # check. The checks read the legalised placement, because global placement
@@ -33,6 +34,14 @@ step "sign-off: lock, design, bench, coverage, mutants" \
   signoff run signoff/lvp.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-ci
 step "four-state check of control outputs" \
   bash tests/xcheck/run.sh
+step "release 1.1 sources: patched RTL and testbench" \
+  make --no-print-directory stride-src
+step "sign-off of release 1.1: lock, design, bench, coverage, mutants" \
+  signoff run signoff/lvp_eco.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff-ci-eco
+step "four-state check of release 1.1" \
+  bash tests/xcheck/run.sh build/stride/src/rtl
+step "mutants of the release 1.1 change" \
+  make --no-print-directory stride-mutants
 step "flow through placement" \
   make --no-print-directory 3_5_place_dp FLOW_THREADS="$threads"
 step "equivalence of the placed netlist with the RTL" \
