@@ -19,3 +19,23 @@ lvp,setup_slack_ns,0.115078
 lvp,synth_cells,45299
 lvp,timed_endpoints,45616
 lvp,wire_length_um,596794
+lvp_eco,bench_cvu_searches_per_cycle,5
+lvp_eco,bench_lookup_latency_max,7
+lvp_eco,bench_lookup_latency_min,7
+lvp_eco,bench_predictions_per_cycle,3
+lvp_eco,bench_sustained_from_ns,701
+lvp_eco,bench_sustained_to_ns,1669.8
+lvp_eco,cell_area_um2,8422.3
+lvp_eco,core_area_um2,32843.7
+lvp_eco,die_area_um2,34451.5
+lvp_eco,excepted_endpoints,1332
+lvp_eco,exceptions,10
+lvp_eco,hold_slack_ns,0.008989
+lvp_eco,lookup_latency_spread,0
+lvp_eco,max_delays_ns,1.111
+lvp_eco,period_ns,1.111
+lvp_eco,power_mw,35.057
+lvp_eco,setup_slack_ns,0.115079
+lvp_eco,synth_cells,45433
+lvp_eco,timed_endpoints,45628
+lvp_eco,wire_length_um,597007
