@@ -121,8 +121,8 @@ Stride disable (release 1.1)
 
 The plan of the stride disable, an ECO on the routed layout of release 1.0, was
 read against the requirements and the plan before its design work. It gave E1
-to E4, and the specification carries every fix. None of the covering runs has
-been made yet.
+to E4, and the specification carries every fix. The covering runs are the ECO
+run eco4 and the sign-off run so8 of its layout.
 
 .. csv-table::
    :header-rows: 1
@@ -136,32 +136,36 @@ been made yet.
    shift hold by about 15 ps at FF.", "high", "After rerouting, the ECO times both corners
    on the extracted wires, repairs hold and setup with every cell of release 1.0 locked
    and the flow's margins, and fails on any violation left. Each new flop is spliced where
-   the chain's order of leaf arrival holds.", "record of ECO run eco2_stride (hold at FF
+   the chain's order of leaf arrival holds.", "record of ECO run eco4 (hold at FF
    per new path before and after repair), sign-off timing in ``func`` and ``shift`` of
-   ``signoff/lvp_eco.toml``", "not run"
+   ``signoff/lvp_eco.toml``", "passed: no new path below the 10 ps margin at FF (worst
+   16.0 ps), so no repair was needed; ``slack`` passed in both modes in run so8"
    "E2", "ECO targets taken from three flops and a few gates, about seven cells, fail
    on the first run. The scan flops have no reset or enable, so each new flop brings a
    reset gate or a multiplexer, the stride class of a slot is the OR of two sides, and
    hold buffers come on top.", "medium", "The targets are counted at gate level, hold
    buffers included, before the first ECO run.", "goals ``cells_added``,
    ``cells_moved`` and ``nets_rerouted`` of ``signoff/lvp_eco.toml``, counted before the
-   first ECO run as planned in the record of run eco2_stride", "not run"
+   first ECO run as planned in the record of run eco4", "passed in run so8: 15 cells
+   added, 0 moved, 44 nets rerouted (3 of them moved by the router, see the record of
+   run eco4)"
    "E3", "The ECO configuration cannot include that of ``lvp``, whose files name the
    synthesis and layout of release 1.0, so it drops the crossing entries. A new flop named
    by the script matches no crossing entry. A bit inserted at ``held_word[2]`` shifts the
    threshold bits, so equivalence pairs registers of one name with different next states.
    A design description that still lists the released RTL compares the ECO netlist with
    the RTL of release 1.0.", "medium", "The bit is appended as the highest bit of the
-   control word. New flops and nets are named as the synthesis of the patched RTL names
-   them. The configuration lists the patched RTL and repeats the crossing, scan and
+   control word. New flops are named as the synthesis of the patched RTL names them, and
+   their output nets after the register, since the numbered names of that synthesis belong
+   to other nets of the release 1.0 layout. The configuration lists the patched RTL and repeats the crossing, scan and
    allowance entries of ``lvp``.", "equivalence, ``rtl`` and crossings checks of
-   ``signoff/lvp_eco.toml``", "not run"
+   ``signoff/lvp_eco.toml``", "passed in run so8"
    "E4", "APB3 has no write strobes, and release 1.0 ignored CTRL bits above [1]. A
    driver that writes 0xFFFF_FFFF to CTRL to enable both units silently stops stride
    predictions in release 1.1.", "low", "CTRL bits [31:3] are reserved and must be
    written 0. Software that writes 0 to bit [2] sees the behaviour of release
    1.0.", "CTRL table of the interface specification, ``test=stride_compat`` (CTRL
-   writes with bit [2] at 0 and at 1)", "not run"
+   writes with bit [2] at 0 and at 1)", "passed in run so8"
 
 The patched testbench adds four runs for the change.
 
@@ -214,13 +218,13 @@ written. The specification was mended for every finding.
    THRESHOLD write taken at P2 or later takes the core copy from the old word either to
    the written word or through the disabled word to it, and completes as any write. No
    later lookup sees an older word.", "``test=stride_resets``,
-   ``test=stride_mid_traffic``", "not run"
+   ``test=stride_mid_traffic``", "passed in run so8"
    "S2", "The reset of the held word was not stated. Were it reset by ``presetn`` just
    after a round raised its request, the core could take a word never written (disabled,
    threshold 2, stride disable 1).", "medium", "The held word has no reset in any of its
    six bits. It is loaded at every launch and read by the core only while the request is
    up. Bit [5] has an enable multiplexer and no reset.", "``test=stride_resets``
-   (``presetn`` during a round)", "not run"
+   (``presetn`` during a round)", "passed in run so8"
    "S3", "The gate took the OR of the west and east return registers, which is the
    slot's class only if the side that does not serve it holds 0. A gate of two cells
    could test class bit [1] alone and predict on class 3. An RTL patch and an ECO that
@@ -228,43 +232,43 @@ written. The specification was mended for every finding.
    side that does not serve a slot holds 0. The rule is given once as a formula, and the
    RTL patch and the ECO build exactly it. Class 3 makes no prediction.", "equivalence
    and ``rtl`` checks of ``signoff/lvp_eco.toml``, ``test=stride_disable`` (rows on both
-   sides, last and stride, alternating)", "not run"
+   sides, last and stride, alternating)", "passed in run so8"
    "S4", "The targets for cells added, cells moved and nets rerouted had no figures, and
    hold buffers are known only after repair, so the goals could be set from the first
    ECO run.", "medium", "Cells added 15 to 18 (3 flops, 12 gates, up to 3 hold buffers
    allowed from the hold slack at FF of the neighbouring registers, 13.8 to 37.9 ps),
    cells moved 0, nets rerouted at most 44.", "goals ``cells_added``, ``cells_moved``
-   and ``nets_rerouted`` of ``signoff/lvp_eco.toml``", "not run"
+   and ``nets_rerouted`` of ``signoff/lvp_eco.toml``", "passed in run so8"
    "S5", "Each lookup was said to see the old or the new word in order, yet a lookup of
    cycle t takes the new threshold at t+5 while one of cycle t+2 takes the old enable at
    t+3.", "low", "Fields are ordered by the cycle in which they are used. Every field
    taken after the edge at which the core copy changes comes from the new word, and
    every field taken before it from the old
-   one.", "``test=stride_mid_traffic``", "not run"
+   one.", "``test=stride_mid_traffic``", "passed in run so8"
    "S6", "The prose rule for a prediction, with a comma between last and stride, parses
    two ways.", "low", "The prose of both documents matches the prediction
-   formula.", "``test=stride_disable``", "not run"
+   formula.", "``test=stride_disable``", "passed in run so8"
    "S7", "Software that writes 0 to bit [2] was said to see release 1.0, which is false
    while an earlier write that set the bit still holds. A rule that release 1.0 software
    must clear the bit cannot be tested.", "low", "Software whose every CTRL write since
    ``presetn`` has bit [2] at 0 sees exactly release 1.0. Software that wrote bit [2] as
    1 loses stride predictions, the only
-   incompatibility.", "``test=stride_compat``", "not run"
+   incompatibility.", "``test=stride_compat``", "passed in run so8"
    "S8", "What a release 1.0 database lacks named only the three flops, and stride
    predictions were said to be always made when enabled.", "low", "The list adds their
    gates, the three prediction gates, bit [2] at the read-data multiplexer, any hold
    buffers and the chain places (``clk`` chain one flop shorter, ``pclk`` chain two). A
    stride-class hit predicts under the same rule as a last-class hit.", "release 1.1
-   section of the integration notes", "not run"
+   section of the integration notes", "done: section Release 1.1"
    "S9", "After ``rst_n`` alone, outcomes from E257 on were said to be deterministic
    without the conditions that ``presetn`` or a control write breaks.", "low", "Both
    documents state it under the same conditions as the word's delivery (``presetn``
    high, no control write in progress).", "``test=stride_resets``,
-   ``test=stride_mid_traffic``", "not run"
+   ``test=stride_mid_traffic``", "passed in run so8"
    "S10", "Repeated crossing and scan entries that named the five-bit word and the chain
    lengths of release 1.0 would leave bit [5] unlisted. The patched RTL was synthesised
    only for equivalence, yet its names also name the new flops.", "low", "The held-word
    crossing names the whole word. The chain report is rebuilt from the ECO netlist. The
    new flops and their nets take the names of the synthesis, and the ``rtl`` check
    compares the ECO netlist with the patched RTL.", "crossings, equivalence and ``rtl``
-   checks of ``signoff/lvp_eco.toml``, scan shift check on the ECO netlist", "not run"
+   checks of ``signoff/lvp_eco.toml``, scan shift check on the ECO netlist", "passed: so8, and the own checks of run eco4"

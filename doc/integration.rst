@@ -265,3 +265,70 @@ FF       156.71 / 182.69            88.67 / 103.84              ``u_cvu.g_entry[
 ======== ========================== =========================== ==============================================
 
 These figures were measured on the layout of run pd65.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the stride disable, CTRL bit [2], which stops the predictions
+of stride-class hits while it is set (interface specification, CTRL table).
+It was made as a functional ECO on the routed layout of release 1.0, run eco4,
+so the outline, the ports, their pins and order, and the place of every cell
+of release 1.0 are unchanged, and the LEF differs only in its first line. The
+views of release 1.1 are kept in ``handoff/release_1.1/`` beside those of
+release 1.0, and ``make stride-handoff`` builds them with the stream, netlist
+and parasitics in ``build/stride/handoff``.
+
+The ECO added 15 cells and no hold buffer: three scan flops (CTRL bit [2],
+bit [5] of the held control word, and its core copy), their reset gates and
+enable multiplexers, one gate at the CTRL read data and two gates at the
+prediction bit of each slot. The placed cells grew from 53,046 to 53,061.
+
+============ ======================== =========================================================
+Chain        Flops (1.0 / 1.1)        Change
+============ ======================== =========================================================
+0-3, 5-7     1,291 or 1,292           none
+4            1,292 / 1,293            ``u_ctrl_sync.stride_disable`` behind
+                                      ``u_ctrl_sync.threshold[2]``
+8 (``pclk``) 371 / 373                ``u_apb.stride_disable`` behind ``u_apb.cvu_enable``,
+                                      ``u_ctrl_sync.held_word[5]`` ahead of
+                                      ``u_ctrl_sync.held_word[4]``
+============ ======================== =========================================================
+
+The chain report of release 1.1 is rebuilt from its netlist
+(``make stride-chains``, ``build/stride/scan_chains.txt``), and the test
+program takes the chains' lengths and parity from it.
+
+The clock check on the extracted wires of the ECO layout (run eco4) gives:
+
+====== ====== ============ ========= ============= ========= ==================
+Clock  Corner Registers    Mean (ps) Range (ps)    Skew (ps) Port offset (ps)
+====== ====== ============ ========= ============= ========= ==================
+clk    SS     10,338       280.0     254.9 - 295.0 40.1      25.1
+clk    FF     10,338       169.7     154.7 - 178.0 23.3      15.0
+pclk   SS     375          171.8     167.3 - 176.7 9.4       4.5
+pclk   FF     375          96.3      94.7 - 99.4   4.7       1.6
+====== ====== ============ ========= ============= ========= ==================
+
+The three new flops hang on existing clock leaves, so the tree is that of
+release 1.0. Every macro clock pin still leads the earliest register that
+launches into it, by 10.3 ps or more at FF and 16.5 ps or more at SS.
+
+Lookup latency is unchanged. The workload run of the patched testbench on the
+patched RTL (``make stride-own-checks``, run eco4) measured exactly 7 cycles
+for every bank 0 to 7 and every slot 0 to 2, with 3.0 predictions and 5.0 CVU
+searches a cycle.
+
+The constraints of release 1.1 count the port budgets from these arrivals,
+measured on the ECO layout:
+
+======== ========================== =========================== ==============================================
+Corner   ``clk`` early / late (ps)  ``pclk`` early / late (ps)  Register nearest the ``clk`` mean
+======== ========================== =========================== ==============================================
+SS       259.00 / 301.13            157.16 / 186.52             ``u_counters.g_counter[8].count[17]``
+TT       192.79 / 225.41            113.14 / 133.31             ``u_cvu.g_entry[23].u_entry.key[47]``
+FF       157.08 / 182.33            88.66 / 103.92              ``u_cvu.g_entry[24].u_entry.key[4]``
+======== ========================== =========================== ==============================================
+
+Through the views of release 1.1, the worst setup and hold slack of every port
+group agrees with flat timing of the ECO layout within 1.53 ps at every corner
+and in both modes (``make stride-abstract-check``).
