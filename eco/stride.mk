@@ -32,7 +32,7 @@ stride-synth: $(STRIDE_SRC)/applied
 STRIDE_NETLIST = $(STRIDE_DIR)/$(DESIGN_NAME).v
 STRIDE_DEF = $(STRIDE_DIR)/$(DESIGN_NAME).def
 STRIDE_CHAINS = $(STRIDE_DIR)/scan_chains.txt
-STRIDE_RUN ?= eco2
+STRIDE_RUN ?= eco4
 STRIDE_CHECKS = CHECK_NETLIST=$(STRIDE_NETLIST) CHECK_DEF=$(STRIDE_DEF) SCAN_CHAINS=$(STRIDE_CHAINS) \
   SIM_DESIGN=eco/design.json CHECK_RTL=$(STRIDE_SRC)/rtl CHECKS_DIR=$(STRIDE_DIR)/checks
 STRIDE_HANDOFF = HANDOFF_DIR=$(STRIDE_DIR)/handoff HANDOFF_RESULTS=$(STRIDE_RESULTS) HANDOFF_RUN=$(STRIDE_RUN)
