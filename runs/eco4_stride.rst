@@ -47,8 +47,11 @@ select, the 3 old prediction bits, the 6 stride class outputs, 3 clock
 leaves, one scan enable and the 3 scan links that the new flops join).
 
 The goals of ``signoff/lvp_eco.toml`` were first written as 18 to 21 cells
-added, from a sum of 3 flops and 15 gates. The plan above has 12 gates, and
-the goal was set to 15 to 18 before the configuration's first sign-off run.
+added, from a sum of 3 flops and 15 gates. The plan above has 12 gates. The
+slip was seen in the report of the script's second run, which added the 15
+planned cells, and the goal was set to 15 to 18 then, before the
+configuration's first sign-off run. The first run had stopped on the script's
+own check of moved cells, which counted the filler cells that it places again.
 Cells moved 0 and nets rerouted at most 44 (41, and one for each hold buffer)
 stood as written.
 
@@ -138,9 +141,71 @@ as special nets in a scratch session was not tried.
 A second run of the script into another folder gave the same DEF byte for
 byte.
 
+Sign-off of the ECO layout
+--------------------------
+
+``signoff run signoff/lvp_eco.toml -j 8 --record`` on this layout (run so8,
+commit c3b184e, 26 min) ended with SIGNOFF PASS and wrote the configuration's
+record. The frozen items and the ECO's goals:
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed
+         outline 0 changes, ports 0 changes, pins 0 changes, pin_order 0 changes, placement 0 changes
+   PASS  goals        10 of 10 items passed, 0 s
+         cells_added 15 (at least 15, at most 18), cells_moved 0 (at most 0), nets_rerouted 44 (at most 44)
+   SIGNOFF PASS lvp_eco: 31 passed; not applicable: antenna, levels, record
+
+``equiv`` proved the ECO netlist equal to the synthesis of the patched RTL,
+``rtl`` matched it with the patched RTL, and ``crossings`` took the new held
+word bit under the held word's entry, each at its first run.
+
+====================================  =================  =================
+Figure                                Release 1.0, so7   Release 1.1, so8
+====================================  =================  =================
+placed cells                          53,046             53,061
+cells added, moved                    --                 15, 0
+nets rerouted                         --                 44
+setup slack, ``func``, SS             +115.1 ps          +115.1 ps
+hold slack, ``func`` and ``shift``,   +9.3 ps            +9.0 ps
+FF
+routing markers, DRC markers          0, 0               0, 0
+static drop, VDD and VSS              1.60%, 1.48%       1.60%, 1.48%
+power                                 35.1 mW            35.1 mW
+====================================  =================  =================
+
+The worst hold end is the same in both, ``scan_in[6]`` to the scan input of
+``u_return.count_predictions[1]``, a path of release 1.0 that the ECO did not
+touch. It lost 0.36 ps. Its flop stands at (30.6, 95.9) um, 10 to 20 um from
+the new CTRL, held word and core copy cells, so new wires nearby may have
+changed its coupling, but the cause was not traced.
+
+Left open: the core copy's slew
+-------------------------------
+
+The core copy register is an ``SDFHx1`` like the neighbour it copies, and its
+output drives the gates of the three slots about 80 um away, where the
+threshold's core copy has two ``INVx2`` on its way. Sign-off's electrical
+check passed, but its worst slew is now that net's, 318.8 ps at SS at
+``stride_eco_11/B`` against the limit of 320 ps, where release 1.0's worst was
+227.9 ps. Two copies of the run with the register one or two sizes up, timed
+in OpenROAD on the script's own extraction, gave at SS:
+
+================  ============  ==============  =====================================
+Core copy cell    Slew at SS    Nets rerouted   Note
+================  ============  ==============  =====================================
+``SDFHx1``        317.0 ps      44              this run
+``SDFHx2``        193.2 ps      45              the router also moved a clock net
+``SDFHx4``        128.6 ps      44              same cells and nets as this run
+================  ============  ==============  =====================================
+
+The ``SDFHx4`` register would meet every target of the plan with margin on the
+slew. It was found after the release run of this layout had started and is
+not in release 1.1; it stands as the first change for the next ECO.
+
 Not checked here
 ----------------
 
-The run's timing is the flow's, with the flow's constraints. Sign-off's
-timing, equivalence, frozen and layout checks of the ECO layout are in the
-records of the sign-off runs.
+The run's own timing is the flow's, with the flow's constraints. The ECO's
+hold repair step was written but not entered, since no new path needed it, so
+it has run only in this script's reading and not on a layout.

@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 Each run below was made on the working tree before it was committed, on
-2026-12-20, and eco4 and so8 on 2026-12-21. Setup slack is the worst at the slow corner and hold slack the
+2026-12-20, and eco4 to so12 on 2026-12-21. Setup slack is the worst at the slow corner and hold slack the
 worst at the fast corner, as the flow's own reports give them at the last
 stage reached (placement estimates at the tree, global routes at global
 routing, extracted wires after detailed routing). No run had a failing
@@ -67,6 +67,10 @@ so6     sign-off of pd65        +115.1     0      +9.3       --        routing 0
 so7     release, pd65           +115.1     0      +9.3       --        routing 0, DRC 0                 cells 8,420 um2, 52.4 %    817f14f
 eco4    stride ECO on pd65      +109.4     0      +11.3      --        router 0                         53,061 cells               b0d98a2
 so8     sign-off of eco4        +115.1     0      +9.0       --        routing 0, DRC 0                 cells 8,422 um2, 52.4 %    c3b184e
+so9     lvp recorded, clean     +115.1     0      +9.3       --        routing 0, DRC 0                 cells 8,420 um2, 52.4 %    0d43afa
+so10    release, lvp            +115.1     0      +9.3       --        routing 0, DRC 0                 cells 8,420 um2, 52.4 %    0d43afa
+so11    lvp_eco recorded        +115.1     0      +9.0       --        routing 0, DRC 0                 cells 8,422 um2, 52.4 %    0d43afa
+so12    release, lvp_eco        +115.1     0      +9.0       --        routing 0, DRC 0                 cells 8,422 um2, 52.4 %    0d43afa
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -78,7 +82,9 @@ so4's layout, and eco1 to eco3 ran the ECO on it (their records). The design are
 its utilisation of the core, and for so2 and so3 the cell area and
 utilisation of the sign-off command. Run eco4 reports the slack of the flow's
 constraints on its extracted wires, and so8 is the sign-off of release 1.1
-(``signoff/lvp_eco.toml``), which wrote that configuration's record.
+(``signoff/lvp_eco.toml``), which wrote that configuration's record. Runs so9
+to so12 are the release target in a clean checkout of 0d43afa: each
+configuration once with ``--record`` and once with ``--release``.
 
 Records
 -------
@@ -106,5 +112,5 @@ Record                         Runs
 ``so5_signoff.rst``            so5, pd64, dr64 and pd65: the macro stacks' cuts
 ``release_1.0.rst``            so6 and so7: the record and the release of pd65
 ``eco4_stride.rst``            eco4: the stride disable of release 1.1 on pd65
-``release_1.1.rst``            so8 and the release run of release 1.1
+``release_1.1.rst``            so9 to so12: the release of release 1.1
 =============================  ====================================================
