@@ -20,7 +20,7 @@ ECO_ORFS = $(ORFS) WORK_HOME=$(abspath $(ECO_WORK)) NUM_CORES=$(ECO_THREADS)
 # copied. Otherwise the changed database, DEF and netlist come from the ECO,
 # and the stream from the flow's merge of them. Either way the ECO's flow
 # folder holds them as 6_final, for the clock check.
-$(ECO_OUTPUTS) &: $(ECO_FROM)/6_final.odb $(ECO_FROM)/6_final.gds flow/eco.tcl $(SDC_FILES) $(FLOW_CONFIG)
+$(ECO_OUTPUTS) &: $(ECO_FROM)/6_final.odb $(ECO_FROM)/6_final.gds flow/eco.tcl flow/eco_common.tcl $(SDC_FILES) $(FLOW_CONFIG)
 	@test -n "$(LAYPNR)" || { echo "layout tool laypnr not found"; exit 1; }
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_RESULTS) $(ECO_WORK)/logs/$(PLATFORM)/$(DESIGN_NAME)/base

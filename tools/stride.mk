@@ -12,7 +12,7 @@ STRIDE_ORFS = $(ORFS) WORK_HOME=$(abspath $(STRIDE_WORK)) NUM_CORES=$(ECO_THREAD
 # hold repair pads only the ends under the margin, as in the flow
 STRIDE_HOLD_ARGS ?= -hold_missed_only
 
-$(eval $(call content_stamp,stride_eco,$(STRIDE_FROM)/$(DESIGN_NAME).odb $(STRIDE_SYNTH) flow/stride_eco.tcl $(SDC_FILES) $(FLOW_CONFIG),$(tool_versions) $(STRIDE_HOLD_ARGS)))
+$(eval $(call content_stamp,stride_eco,$(STRIDE_FROM)/$(DESIGN_NAME).odb $(STRIDE_SYNTH) flow/stride_eco.tcl flow/eco_common.tcl $(SDC_FILES) $(FLOW_CONFIG),$(tool_versions) $(STRIDE_HOLD_ARGS)))
 $(STAMP_DIR)/stride_eco.sha256: | stride-synth $(ECO_OUTPUTS)
 
 $(STRIDE_OUTPUTS) &: $(STAMP_DIR)/stride_eco.sha256
