@@ -22,6 +22,9 @@ include tools/xcheck.mk
 include tools/eco.mk
 include eco/stride.mk
 include tools/stride.mk
+include eco/spare.mk
+include tools/spare.mk
+include scripts/leakage.mk
 include scripts/checks.mk
 
 # the views come from the layout after the ECO, whose flow folder holds it as 6_final

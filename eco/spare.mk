@@ -1,0 +1,64 @@
+# Release 1.2: clusters of spare cells in free sites of the routed layout of
+# release 1.1, for later changes in metal alone. The plan places every spare
+# on free sites and names the nets it ties to; the layout change follows it.
+
+SPARE_DIR := build/spare
+SPARE_FROM_DEF ?= $(STRIDE_DEF)
+SPARE_PLAN := $(SPARE_DIR)/plan.txt
+SPARE_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef)) \
+  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(eval $(call content_stamp,spare_plan,$(SPARE_FROM_DEF) scripts/spare_plan.py,))
+$(STAMP_DIR)/spare_plan.sha256: | $(STRIDE_OUTPUTS)
+
+$(SPARE_PLAN): $(STAMP_DIR)/spare_plan.sha256
+	mkdir -p $(SPARE_DIR)
+	python3 scripts/spare_plan.py --def $(SPARE_FROM_DEF) $(addprefix --lef ,$(SPARE_LEFS)) --output $@ \
+	  | tee $(SPARE_DIR)/plan_summary.txt
+
+.PHONY: spare-plan
+spare-plan: $(SPARE_PLAN)
+
+# checks of the release 1.2 layout: the spare map, its reach, the chain
+# report without the spare flops, and the project's own checks
+SPARE_NETLIST = $(SPARE_DIR)/$(DESIGN_NAME).v
+SPARE_DEF = $(SPARE_DIR)/$(DESIGN_NAME).def
+SPARE_MAP_FILE = $(SPARE_DIR)/spare_map.txt
+SPARE_CHAINS = $(SPARE_DIR)/scan_chains.txt
+SPARE_RUN ?= sp1
+SPARE_CHECKS = CHECK_NETLIST=$(SPARE_NETLIST) CHECK_DEF=$(SPARE_DEF) SCAN_CHAINS=$(SPARE_CHAINS) SPARE_MAP=$(SPARE_MAP_FILE) \
+  SIM_DESIGN=eco/design.json CHECK_RTL=$(STRIDE_SRC)/rtl CHECKS_DIR=$(SPARE_DIR)/checks
+SPARE_HANDOFF = HANDOFF_DIR=$(SPARE_DIR)/handoff HANDOFF_RESULTS=$(SPARE_RESULTS) HANDOFF_RUN=$(SPARE_RUN)
+SPARE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: spare-map spare-chains spare-distance spare-own-checks spare-handoff spare-abstract-check spare-clock-check
+
+spare-map:
+	python3 scripts/spare_map.py --def $(SPARE_DEF) --report $(SPARE_DIR)/pin_access.txt \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --output $(SPARE_MAP_FILE)
+
+# the chains of release 1.2 are those of release 1.1
+spare-chains:
+	python3 scripts/scan_chains.py --netlist $(SPARE_NETLIST) --spares $(SPARE_MAP_FILE) --output $(SPARE_CHAINS)
+	cmp <(tail -n +2 $(SPARE_CHAINS)) <(tail -n +2 $(STRIDE_CHAINS)) && echo "spare chains: equal to release 1.1"
+
+spare-distance:
+	python3 scripts/spare_distance.py --map $(SPARE_MAP_FILE) --def $(SPARE_DEF) $(addprefix --lef ,$(SPARE_LEFS))
+
+spare-own-checks: $(STRIDE_SRC)/applied
+	$(SPARE_MAKE) spare-map
+	$(SPARE_MAKE) stride-chains
+	$(SPARE_MAKE) spare-chains
+	$(SPARE_MAKE) spare-distance
+	$(SPARE_MAKE) own-checks $(SPARE_CHECKS)
+
+spare-handoff: $(SPARE_OUTPUTS)
+	$(SPARE_MAKE) handoff $(SPARE_HANDOFF)
+	$(SPARE_MAKE) spare-map
+	cp $(SPARE_MAP_FILE) $(SPARE_DIR)/handoff/$(DESIGN_NAME)_spares.txt
+
+spare-abstract-check: $(SPARE_OUTPUTS)
+	$(SPARE_MAKE) abstract-check $(SPARE_HANDOFF)
+
+spare-clock-check:
+	$(SPARE_MAKE) clock_check CLOCK_STAGE=6_final FLOW_WORK=$(SPARE_WORK)
