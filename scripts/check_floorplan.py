@@ -7,6 +7,8 @@ import re
 import subprocess
 import sys
 
+from spare_map import map_flops, read_map
+
 try:
     import odb
 except ImportError:
@@ -400,8 +402,20 @@ def chains(block, arguments, report):
                 synchronisers.append(name)
             else:
                 unscanned.append(name)
+
+    # spare flops stay in the tracing, so that one stitched into a chain is seen
+    spares = set(arguments.spare_flops)
+    spare_problems = []
+    for name in sorted(spares):
+        inst = block.findInst(name)
+        if inst is None:
+            spare_problems.append(f"{name}: in the map but not in the layout")
+        elif name not in flops:
+            spare_problems.append(f"{name}: a {inst.getMaster().getName()} without a scan input")
+    chained = len(flops) - len(spares & set(flops))
+
     report.result(not unscanned, "scan flops",
-                  f"{len(flops)} scan flops, {len(synchronisers)} reset synchroniser flops left out, "
+                  f"{chained} scan flops, {len(synchronisers)} reset synchroniser flops left out, "
                   f"{len(unscanned)} other registers without scan")
     report.detail(unscanned)
     report.note("scan flops", "left out: " + (", ".join(synchronisers) or "none"))
@@ -433,6 +447,9 @@ def chains(block, arguments, report):
             if step.getName() in placed:
                 problems.append(f"{step.getName()} is already on chain {placed[step.getName()]}")
                 break
+            if step.getName() in spares:
+                problems.append(f"{step.getName()} is a spare flop of the map")
+                spare_problems.append(f"{step.getName()}: on chain {index}")
             placed[step.getName()] = index
             length += 1
             root = clock_root(step.findITerm("CLK"), cache)
@@ -449,9 +466,12 @@ def chains(block, arguments, report):
                       f"{length} flops on {clock}, {name} to {ending or 'nowhere'}")
         report.detail(problems)
 
-    missing = sorted(set(flops) - set(placed))
-    report.result(not missing, "chains", f"{len(placed)} of {len(flops)} scan flops on a chain")
+    missing = sorted(set(flops) - set(placed) - spares)
+    report.result(not missing, "chains", f"{len(set(placed) - spares)} of {chained} scan flops on a chain")
     report.detail(missing)
+    if arguments.spares:
+        report.result(not spare_problems, "spare flops", f"{len(spares)} from {arguments.spares}, left out of the chains")
+        report.detail(spare_problems)
 
 
 def main():
@@ -467,12 +487,14 @@ def main():
                         help="instance pattern of further registers that stay without scan, beside those with an asynchronous reset")
     parser.add_argument("--first-stage", action="append", default=None,
                         help="instance pattern of synchroniser first stages (default *first_stage*)")
+    parser.add_argument("--spares", help="spare map whose flops stay off the chains")
     arguments = parser.parse_args()
     arguments.first_stage = arguments.first_stage or ["*first_stage*"]
 
     for path in arguments.config + [arguments.defin or arguments.odb]:
         if not os.path.isfile(path):
             raise FileNotFoundError(f"no file {path}")
+    arguments.spare_flops = map_flops(read_map(arguments.spares)) if arguments.spares else {}
     platform_name = make_value(arguments.config, "PLATFORM") or "asap7"
     platform_dir = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", platform_name)
     platform_config = os.path.join(platform_dir, "config.mk")

@@ -4,6 +4,9 @@ import os
 import re
 import sys
 
+from scan_chains import read_netlist
+from spare_map import SpareError, map_flops, read_map
+
 CHAIN_CLOCKS = ["clk"] * 8 + ["pclk"]
 PHASE_CLOCKS = {"both": {"clk", "pclk"}, "clk": {"clk"}, "pclk": {"pclk"}}
 EXTRA_CYCLES = 128
@@ -23,6 +26,24 @@ def chain_plan(path):
 def scan_flops(path):
     with open(path) as file:
         return len(re.findall(r"\.SI\s*\(", file.read()))
+
+
+# spare flops against the netlist and the chain plan
+def spare_problems(spares, netlist, plan):
+    cells = read_netlist(netlist)[0]
+    chained = {flop: chain for chain, members in plan.items() for flop in members}
+    problems = []
+    for name in sorted(spares):
+        if name not in cells:
+            problems.append(f"spare flop {name} of the map is not in the netlist")
+        elif "SI" not in cells[name][1]:
+            problems.append(f"spare flop {name} is a {cells[name][0]} without a scan input in the netlist")
+        elif name in chained:
+            problems.append(f"spare flop {name} lies on chain {chained[name]}")
+    flops = {name for name, (cell, pins) in cells.items() if "SI" in pins}
+    for name in sorted(flops - set(chained) - set(spares))[:10]:
+        problems.append(f"scan flop {name} is on no chain and not in the map")
+    return len(flops), problems
 
 
 def read_log(path):
@@ -72,6 +93,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--log", help="simulation log")
     parser.add_argument("--cycles", action="store_true", help="print the shift cycles a phase and stop")
+    parser.add_argument("--spares", help="spare map whose flops stay off the chains")
     arguments = parser.parse_args()
 
     for path in (arguments.chains, arguments.netlist):
@@ -83,6 +105,13 @@ def main():
         print(f"scan shift FAIL: {arguments.chains} lists chains {sorted(plan)}, expected 0 to {len(CHAIN_CLOCKS) - 1}")
         return 1
     expected = {chain: len(members) for chain, members in plan.items()}
+    spares = {}
+    if arguments.spares:
+        try:
+            spares = map_flops(read_map(arguments.spares))
+        except SpareError as error:
+            print(f"scan shift FAIL: {error}")
+            return 1
     if arguments.cycles:
         print(max(expected.values()) + EXTRA_CYCLES)
         return 0
@@ -95,10 +124,17 @@ def main():
     if not finished:
         failures.append("the simulation did not finish")
 
-    flops = scan_flops(arguments.netlist)
     planned = sum(expected.values())
-    if flops != planned:
-        failures.append(f"the netlist has {flops} scan flops, the chains hold {planned}")
+    if arguments.spares:
+        flops, problems = spare_problems(spares, arguments.netlist, plan)
+        failures += problems
+        if flops - len(spares) != planned:
+            failures.append(f"the netlist has {flops - len(spares)} scan flops besides {len(spares)} spare flops, "
+                            f"the chains hold {planned}")
+    else:
+        flops = scan_flops(arguments.netlist)
+        if flops != planned:
+            failures.append(f"the netlist has {flops} scan flops, the chains hold {planned}")
 
     print(f"scan shift of {arguments.netlist}")
     print(f"{'chain':>5} {'clock':>5} {'planned':>7} {'measured':>8} {'inverted':>8}  phases")
@@ -143,6 +179,8 @@ def main():
             shown = ("-", "-")
         print(f"{chain:>5} {clock:>5} {expected[chain]:>7} {shown[0]:>8} {shown[1]:>8}  {', '.join(notes)}")
 
+    if arguments.spares:
+        print(f"spare flops: {len(spares)}, off the chains, from {arguments.spares}")
     for failure in failures:
         print(f"  {failure}")
     if failures:

@@ -13,6 +13,10 @@ CHECK_DEF ?= $(firstword $(wildcard build/eco/$(DESIGN_NAME).def $(FLOW_RESULTS)
 CHECK_FLOORPLAN_LOG ?= $(FLOW_LOGS)/2_1_floorplan.log
 CHECK_MACRO_LEFS = $(foreach macro,$(MACRO_NAMES),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
+# the flops of a spare map stay off the chains and out of the scan flop count
+SPARE_MAP ?=
+SCAN_SPARES = $(if $(SPARE_MAP),--spares $(SPARE_MAP))
+
 SCAN_NETLIST = $(CHECK_NETLIST)
 SCAN_OUT = $(CHECKS_DIR)/scan
 include tools/scan.mk
@@ -35,7 +39,7 @@ latency-check:
 	python3 scripts/check_latency.py $(LATENCY_BUILD)/logs/*_workload_1.log && [ $$bench -eq 0 ]
 
 floorplan-check:
-	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --chains
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --config flow/config.mk --chains $(SCAN_SPARES)
 
 CHECK_RTL ?= rtl
 four-state-check:
