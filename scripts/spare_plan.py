@@ -256,7 +256,7 @@ def main():
     parser.add_argument("--reach", type=float, default=14.5)
     parser.add_argument("--radius", type=float, default=4.0)
     parser.add_argument("--clusters", type=int, default=60)
-    parser.add_argument("--dense-reach", type=float, default=14.5)
+    parser.add_argument("--dense-reach", type=float, default=13.5)
     parser.add_argument("--centre", type=float, nargs=4, default=[100, 30, 190, 105])
     parser.add_argument("--west", type=float, nargs=4, default=[0, 44, 40, 112])
     args = parser.parse_args()
