@@ -73,15 +73,31 @@ ci:
 
 # The whole sign-off from a clean checkout: release 1.0 to its stream and
 # its timing ECO, the stride disable ECO of release 1.1 on that layout, the
-# hand-off views of both, then for each release the sign-off command and the
-# project's own checks of its final layout. Each step runs even when one
-# before it fails, and any failure fails the target. The sign-off command
-# refuses --record beside --release, so SIGNOFF_ARGS="--release --record"
-# makes a recording run and then a release run of each configuration.
+# spare cells of release 1.2 on that one, and the hand-off views of release
+# 1.2, then the sign-off command and the project's own checks of the release
+# 1.2 layout. Each step runs even when one before it fails, and any failure
+# fails the target at the end. The sign-off command refuses --record beside
+# --release, so SIGNOFF_ARGS="--release --record" makes a recording run and
+# then a release run. The older releases are signed off by signoff-1.0-1.1.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUNS = $(if $(and $(filter --release,$(SIGNOFF_ARGS)),$(filter --record,$(SIGNOFF_ARGS))),\
   "$(filter-out --release,$(SIGNOFF_ARGS))" "$(filter-out --record,$(SIGNOFF_ARGS))","$(SIGNOFF_ARGS)")
-signoff: eco handoff stride-eco stride-handoff
+signoff: spare-eco spare-handoff $(STRIDE_SRC)/applied
+	status=0; \
+	$(MAKE) --no-print-directory spare-map || status=1; \
+	$(MAKE) --no-print-directory stride-chains || status=1; \
+	$(MAKE) --no-print-directory spare-chains || status=1; \
+	for args in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/lvp_spare.toml -j $(FLOW_THREADS) $$args || status=1; \
+	done; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	$(MAKE) --no-print-directory spare-abstract-check || status=1; \
+	$(MAKE) --no-print-directory spare-clock-check || status=1; \
+	exit $$status
+
+# releases 1.0 and 1.1, each with its own checks
+.PHONY: signoff-1.0-1.1
+signoff-1.0-1.1: eco handoff stride-eco stride-handoff
 	status=0; \
 	for args in $(SIGNOFF_RUNS); do \
 	  signoff run signoff/lvp.toml -j $(FLOW_THREADS) $$args || status=1; \
