@@ -62,3 +62,23 @@ spare-abstract-check: $(SPARE_OUTPUTS)
 
 spare-clock-check:
 	$(SPARE_MAKE) clock_check CLOCK_STAGE=6_final FLOW_WORK=$(SPARE_WORK)
+
+# layout picture of release 1.2 with a box around each spare cluster
+SPARE_PICTURE = $(SPARE_DIR)/layout_spares.png
+
+$(eval $(call content_stamp,spare_picture,$(SPARE_DEF) flow/picture.tcl scripts/picture_blend.py,$(shell $(OPENROAD) -version 2>/dev/null)))
+
+$(SPARE_PICTURE): $(STAMP_DIR)/spare_picture.sha256
+	@test -n "$(OPENROAD)" || { echo "openroad not found"; exit 1; }
+	@test -s $(SPARE_DEF) || { echo "$(SPARE_DEF) is missing"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
+	PICTURE_DEF=$(SPARE_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 PICTURE_MARK='^spare_(c[0-9]+)_' \
+	$(OPENROAD) -exit -no_init flow/picture.tcl > $(SPARE_DIR)/layout_spares_picture.log 2>&1 \
+	  || { tail -5 $(SPARE_DIR)/layout_spares_picture.log; exit 1; }
+	python3 scripts/picture_blend.py --routed $@.routed.png --bare $@.bare.png --area $@.area --marks $@.marks --out $@
+	test -s $@
+	mkdir -p doc/images
+	cp $@ doc/images/layout_spares.png
+
+.PHONY: spare-picture
+spare-picture: $(SPARE_PICTURE)

@@ -41,3 +41,25 @@ save_image -area $area -width $::env(PICTURE_WIDTH) {*}$options $::env(PICTURE_P
 set file [open $::env(PICTURE_PNG).area w]
 puts $file "$area [expr {[$core xMin] / double($microns)}] [expr {[$core yMin] / double($microns)}] [expr {[$core xMax] / double($microns)}] [expr {[$core yMax] / double($microns)}]"
 close $file
+
+# marked instances, grouped by the first capture
+if {[info exists ::env(PICTURE_MARK)]} {
+  set file [open $::env(PICTURE_PNG).marks w]
+  set marked 0
+  foreach inst [$block getInsts] {
+    if {![regexp -- $::env(PICTURE_MARK) [$inst getName] match group]} {
+      continue
+    }
+    if {$group eq ""} {
+      set group $match
+    }
+    set box [$inst getBBox]
+    puts $file "$group [expr {[$box xMin] / double($microns)}] [expr {[$box yMin] / double($microns)}] [expr {[$box xMax] / double($microns)}] [expr {[$box yMax] / double($microns)}]"
+    incr marked
+  }
+  close $file
+  if {$marked == 0} {
+    error "picture: no instance matches $::env(PICTURE_MARK)"
+  }
+  puts "picture: $marked instances marked"
+}
