@@ -6,6 +6,11 @@ export DESIGN_NICKNAME = lvp
 export PLATFORM = asap7
 
 # libraries
+# RVT stays out, as it would recover little power. On the release 1.2
+# netlist, scripts/leakage.py (make leakage) gives 0.089 mW of logic leakage
+# at TT, 25 C, and 0.84 mW at SS, 100 C, beside 2.06 mW for the 16 macros.
+# All-RVT logic would save 0.081 mW at TT and 0.72 mW at SS, about 2% of the
+# 35 mW that the power grid is sized for.
 export ASAP7_USE_VT = LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast

@@ -1,7 +1,8 @@
 #!/bin/bash
-# Each landing: lock, design, bench, coverage and mutants in sign-off for both
-# releases, the mutants of the release 1.1 change, the flow
-# through global and detailed placement with its own checks, the equivalence
+# Each landing: lock, design, bench, coverage and mutants in sign-off for
+# releases 1.0 and 1.1, the lock of release 1.2, the mutants of the release
+# 1.1 change, the flow through global and detailed placement with its own
+# checks, the equivalence
 # of that netlist, the early sign-off on its DEF and the floorplan and scan
 # check. The checks read the legalised placement, because global placement
 # alone still lets cells overlap the keep-out.
@@ -42,6 +43,8 @@ step "four-state check of release 1.1" \
   bash tests/xcheck/run.sh build/stride/src/rtl
 step "mutants of the release 1.1 change" \
   make --no-print-directory stride-mutants
+step "sign-off of release 1.2: lock and configuration" \
+  signoff run signoff/lvp_spare.toml --only lock -j "$threads" --out build/signoff-ci-spare
 step "flow through placement" \
   make --no-print-directory 3_5_place_dp FLOW_THREADS="$threads"
 step "equivalence of the placed netlist with the RTL" \
