@@ -20,6 +20,10 @@ source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 
+# A DEF carries no global connections, so the supply pins of the spares and
+# the new fillers are joined by the flow's own rules.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 remove_fillers
 filler_placement $::env(FILL_CELLS)
 global_connect

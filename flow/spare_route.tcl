@@ -53,6 +53,8 @@ foreach cell $plan_cells {
     dict set spare_nets $net_name $net
   }
 }
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 utl::info FLW 1020 "[llength $added] spares placed, [dict size $spare_nets] nets to route, [dict size $plan_leaves] of them clock leaves."
 
