@@ -147,26 +147,27 @@ committed = "handoff/release_1.2/lvp_spares.txt"
 built = "build/spare/handoff/lvp_spares.txt"
 
 # the chain report, the floorplan check and the scan shift check read the
-# spare map, and fail on a spare flop left out of it
+# spare map, and fail on a spare flop left out of it; each names the flop as
+# on no chain, which none of them prints of a whole map
 [[fault]]
 name = "spare_off_map_chains"
 build = "python3 tests/faults/spare_off_map.py build/spare/spare_map.txt build/spare/spare_map.txt"
 command = "make spare-chains"
-says = "spare"
+says = "on no chain and not in"
 needs = ["build/spare/lvp.v", "build/spare/spare_map.txt", "build/stride/scan_chains.txt"]
 
 [[fault]]
 name = "spare_off_map_floorplan"
 build = "python3 tests/faults/spare_off_map.py build/spare/spare_map.txt build/spare/spare_map.txt"
 command = "make floorplan-check CHECK_DEF=build/spare/lvp.def SPARE_MAP=build/spare/spare_map.txt"
-says = "spare"
+says = "FAIL  chains"
 needs = ["build/spare/lvp.def", "build/spare/spare_map.txt"]
 
 [[fault]]
 name = "spare_off_map_shift"
 build = "python3 tests/faults/spare_off_map.py build/spare/spare_map.txt build/spare/spare_map.txt"
 command = "make scan-shift CHECK_NETLIST=build/spare/lvp.v SCAN_CHAINS=build/spare/scan_chains.txt SPARE_MAP=build/spare/spare_map.txt CHECKS_DIR=build/spare/fault_checks"
-says = "spare"
+says = "is on no chain and not in the map"
 needs = ["build/spare/lvp.v", "build/spare/spare_map.txt", "build/spare/scan_chains.txt"]
 release = true
 
