@@ -82,3 +82,25 @@ $(SPARE_PICTURE): $(STAMP_DIR)/spare_picture.sha256
 
 .PHONY: spare-picture
 spare-picture: $(SPARE_PICTURE)
+
+# Worst FF hold slack of the registers on each clk leaf, on the layouts of
+# release 1.1 and release 1.2 with their own parasitics, and the change on
+# the leaves that spare flops join. Needs the views of both releases.
+LEAF_HOLD_RELEASES = stride spare
+.PHONY: spare-leaf-hold
+spare-leaf-hold:
+	@test -n "$(OPENROAD)" || { echo "openroad not found"; exit 1; }
+	for release in $(LEAF_HOLD_RELEASES); do \
+	  dir=build/$$release; \
+	  test -s $$dir/handoff/$(DESIGN_NAME)_FF.spef || { echo "leaf hold FAIL: no $$dir/handoff/$(DESIGN_NAME)_FF.spef"; exit 1; }; \
+	  LEAF_LEFS="$(HANDOFF_LEFS)" LEAF_DEF=$$dir/$(DESIGN_NAME).def LEAF_SPEF=$$dir/handoff/$(DESIGN_NAME)_FF.spef \
+	  LEAF_LIBS="$(call leaf_hold_libs,$$dir)" LEAF_SDC=constraints/$(DESIGN_NAME)_func.sdc LEAF_OUTPUT=$(SPARE_DIR)/leaf_hold_$$release.txt \
+	  $(OPENROAD) -no_splash -no_init -threads $(FLOW_THREADS) -exit flow/leaf_hold.tcl > $(SPARE_DIR)/leaf_hold_$$release.log 2>&1 \
+	    || { tail -5 $(SPARE_DIR)/leaf_hold_$$release.log; exit 1; }; \
+	done
+	python3 scripts/leaf_hold.py --before $(SPARE_DIR)/leaf_hold_stride.txt --after $(SPARE_DIR)/leaf_hold_spare.txt \
+	  --plan $(SPARE_DIR)/plan_placed.txt | tee $(SPARE_DIR)/leaf_hold.txt
+leaf_hold_libs = $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,$(HANDOFF_VTS),$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))) \
+  $(foreach vt,$(HANDOFF_VTS),$(1)/handoff/liberty/asap7sc7p5t_SEQ_$(vt)_FF.lib) \
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib*) \
+  $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)

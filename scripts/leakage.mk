@@ -4,7 +4,8 @@ ifndef PLATFORM_DIR
 $(error scripts/leakage.mk reads the flow's settings, so include it after tools/flow.mk)
 endif
 
-LEAKAGE_NETLIST ?= build/stride/$(DESIGN_NAME).v
+# the final netlist, that of release 1.2
+LEAKAGE_NETLIST ?= build/spare/$(DESIGN_NAME).v
 
 # every threshold of the kit at one corner, with the file dates the platform
 # uses, and the macros' own libraries, which the flow reads at every corner
