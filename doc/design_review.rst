@@ -272,3 +272,59 @@ written. The specification was mended for every finding.
    new flops and their nets take the names of the synthesis, and the ``rtl`` check
    compares the ECO netlist with the patched RTL.", "crossings, equivalence and ``rtl``
    checks of ``signoff/lvp_eco.toml``, scan shift check on the ECO netlist", "passed: so8, and the own checks of run eco4"
+
+Spare cells (release 1.2)
+-------------------------
+
+The plan for the spare cells of release 1.2 (integration notes, "Spare
+cells") was reviewed by reading, against the requirements, the release 1.1
+scripts and sign-off configuration, and the sign-off command's own notes,
+before the first layout run. Five faults were found, and the plan carries a
+fix for each.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 5, 38, 8, 30, 14, 5
+
+   "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   "SC1", "Spare scan flops with their clock pins tied low are unclocked registers, so
+   the sign-off's check that the constraints are complete fails in both modes and at
+   both corners.", "high", "Each spare flop's CLK joins the ``clk`` leaf with the sink
+   nearest its cluster, and D, SE and SI are tied low. The clock tree is kept with the
+   spare flops as its only new sinks, and the joined leaves count in
+   ``nets_rerouted``. One spare flop was tried on a copy with its clock on the tie-low
+   net before the goals were counted.", "``constrained`` and ``slack`` checks of
+   ``signoff/lvp_spare.toml``, ``frozen`` item ``clock_tree``, clock check of the spare
+   layout", "passed: so16 and so17 (``constrained``, ``slack``, ``frozen``), clock check of
+   the release target. The failing case was tried and not seen: the sign-off took a
+   clock pin held by a tie cell as a constant (record of run sp1)"
+   "SC2", "The chain report, the scan shift check and the floorplan check take every
+   cell with a scan input as a scan flop that must be on a chain, so 130 spare flops off
+   every chain fail all three, and the chain report is not written.", "medium", "The
+   three scripts read the spare map, leave its flops out of the chains and the count of
+   scan flops, and report them as a figure of their own.", "chain report of release 1.2
+   equal to release 1.1's (``make spare-chains``), own checks of the spare layout, faults
+   ``spare_off_map_chains``, ``spare_off_map_floorplan`` and ``spare_off_map_shift``",
+   "passed: chain report equal to release 1.1's and own checks in the release
+   target of 8bc252e, the three faults caught in so17"
+   "SC3", "A rule that took no spare from the don't-use list would build clusters with
+   no flop, since ``SDF*`` is on that list, and a later control bit could not be made in
+   metal.", "medium", "The spare flop is ``SDFHx1_ASAP7_75t_L``, the flop that the scan
+   step swaps in, which is on the don't-use list only to keep it out of synthesis. No
+   other don't-use cell is a spare.", "spare map (two ``SDFHx1_ASAP7_75t_L`` in each
+   cluster), cluster table of the integration notes", "done: 130 spare flops in run sp1"
+   "SC4", "Only tied inputs were shown to be reachable. A spare whose output pin lies
+   under held second-metal wiring passes every check, and the change that needs it can
+   neither reach it nor add a cell.", "medium", "Each cluster's open outputs are joined
+   on a probe net of the scratch copy, which routes with the tie nets and joined leaves
+   against the held wiring. A spare that the router finds no way into, or whose own
+   shapes meet held wiring, moves to the nearest free site that has neither fault. The
+   pin access report gives the way into every pin, and the map its count.", "pin access
+   report of run sp1 (3,705 pins, each with a way in), spare map", "done: run sp1"
+   "SC5", "Tiles are 38 um wide with a 12 um channel between the two macros. A 20 um
+   grid misses some channels, so logic there lies about 19 um from the nearest row
+   outside the tile.", "low", "Every bank channel has a cluster of its own. The largest
+   distance from any placed standard cell to the bounding box of its nearest cluster is
+   measured from the spare map and the layout (``make spare-distance``) and must be at
+   most 15 um.", "``scripts/spare_distance.py`` on the layout of run sp1", "passed:
+   12.36 um"

@@ -332,3 +332,145 @@ FF       157.08 / 182.33            88.66 / 103.92              ``u_cvu.g_entry[
 Through the views of release 1.1, the worst setup and hold slack of every port
 group agrees with flat timing of the ECO layout within 1.53 ps at every corner
 and in both modes (``make stride-abstract-check``).
+
+Spare cells
+-----------
+
+Release 1.2 carries clusters of spare cells, so that a later fix can be made
+in the metal and via layers alone, with the base layers of release 1.2 kept.
+The spares were added to the routed layout of release 1.1 in free sites,
+moving no cell and changing the wiring of no other net.
+
+Each cluster holds 16 spares, chosen from the cells that the design itself
+uses, and one tie-low and one tie-high cell of its own:
+
+=========================== ============ ======================================================
+Cell                        In a cluster Use
+=========================== ============ ======================================================
+``SDFHx1_ASAP7_75t_L``      2            scan flop, the design's own register cell
+``INVx1_ASAP7_75t_L``       2            inverter
+``INVx2_ASAP7_75t_L``       1            inverter of twice the drive
+``BUFx4_ASAP7_75t_L``       1            buffer that drives a wire across a tile
+``NAND2x1_ASAP7_75t_L``     2            two-input NAND
+``NOR2x1_ASAP7_75t_L``      1            two-input NOR
+``AND2x2_ASAP7_75t_L``      1            two-input AND
+``OR2x2_ASAP7_75t_L``       1            two-input OR
+``XOR2x2_ASAP7_75t_L``      1            two-input XOR
+``AO21x1_ASAP7_75t_L``      1            AND-OR, as in the registers' hold terms
+``OA21x2_ASAP7_75t_L``      1            OR-AND
+``AO32x1_ASAP7_75t_L``      1            AND-OR of 3 and 2, the registers' enable multiplexer
+``OAI22x1_ASAP7_75t_L``     1            OR-AND-invert, the registers' reset and load
+``TIELOx1_ASAP7_75t_L``     1            tie-low of the cluster
+``TIEHIx1_ASAP7_75t_L``     1            tie-high of the cluster
+=========================== ============ ======================================================
+
+The scan flop is on the flow's don't-use list only to keep it out of
+synthesis, since the scan step swaps it in; no other don't-use cell is a
+spare.
+
+Every spare input is tied through its cluster's tie cells, and every output is
+left open. The inputs of NOR2, OR2, OA21 and OAI22 go to the tie-high and all
+other inputs to the tie-low. A high input turns off the series p-channel
+stack of the first four, and a low input the series n-channel stack of NAND2,
+AND2, AO21 and AO32. A spare flop's D, SE and SI are tied low,
+and its CLK joins the ``clk`` leaf with the sink nearest its cluster. A flop
+with its clock tied to a constant would be an unclocked register, which the
+sign-off's constraints check fails. Spare flops are on no scan chain. The
+chain report, the scan shift check and the floorplan check read the spare map
+and count the spare flops apart from the chains.
+
+Instances are named ``spare_cNN_KIND`` (``spare_c07_nand2_1``), and the tie
+nets ``spare_cNN_low`` and ``spare_cNN_high``. The spare map,
+``handoff/release_1.2/lvp_spares.txt``, gives one line a cell with its
+cluster, instance, master, place, orientation and the number of its pins that
+have an access point.
+
+Placement
+~~~~~~~~~
+
+The clusters are planned from the routed DEF of release 1.1
+(``scripts/spare_plan.py``). A grid of 20 um squares starts one cluster in
+every square that holds 20 placed cells or more, and one in each of the eight
+bank channels between a tile's two macros, since a wire from a row outside
+the tile would have to cross a macro. The clusters then move, add and drop
+until every placed cell lies within 14.5 um of one, and within 13.5 um over
+the centre around the keep-out (x 100 to 190 um, y 30 to 105 um) and the
+control and APB logic on the west (x 0 to 40 um, y 44 to 112 um), where the
+changes of release 1.1 landed. The 15 um bar is measured from each cell to
+the bounding box of its nearest cluster (``scripts/spare_distance.py``).
+
+Each cluster's cells take the free sites nearest its point, within 4 um. The
+layout step then moves a spare that its own first-metal and second-metal
+shapes would short to held wiring, or that the router finds no way into, to
+the nearest free site within 10 um that has neither fault.
+
+How a change takes a spare
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change disconnects the spare's inputs from the tie nets and
+joins them, and its output, to the nets of the change, routing only those nets
+with every other net held as special wiring, as release 1.2 was routed. The
+tie nets stay as they are, less the pins taken. A spare flop used in the
+``pclk`` domain has its CLK moved in metal from its ``clk`` leaf to the
+nearest ``pclk`` leaf. A spare flop that must be tested is spliced into a
+chain behind a flop of the same clock leaf, as the flops of release 1.1 were,
+and the map loses its line. Every spare then used leaves the map, and the
+chain report is rebuilt from the new netlist.
+
+Release 1.2
+-----------
+
+Release 1.2 adds the spare cells above to the routed layout of release 1.1
+(run sp1), with the function, RTL and testbench of release 1.1. The outline,
+the ports, their pins and order, the place of every cell of release 1.1, and
+the wiring of every net but the 130 tie nets and the 52 ``clk`` leaves that
+spare flops join, are unchanged. The core copy register
+``u_ctrl_sync.stride_disable`` is now its twin of the lower threshold, which
+has the same footprint. The LEF holds the same lines as that of release 1.1,
+with the two supply pins listed first. The views of release 1.2, and the
+spare map, are kept in ``handoff/release_1.2/``, and ``make spare-handoff``
+builds them with the stream, netlist and parasitics in
+``build/spare/handoff``.
+
+The placed cells grew from 53,061 to 54,231, of which 1,170 are spares and
+their tie cells. Utilisation without taps is 52.3%, and the share of the
+lower threshold 0.9%.
+
+The chains are those of release 1.1, flop for flop: chains 0 to 7 hold 1,291
+to 1,293 flops and chain 8 holds 373. The chain report of release 1.2
+(``make spare-chains``) leaves the 130 spare flops out and equals that of
+release 1.1 line for line.
+
+The clock check on the extracted wires of the spare layout (run sp1) gives:
+
+====== ====== ============ ========= ============= ========= ==================
+Clock  Corner Registers    Mean (ps) Range (ps)    Skew (ps) Port offset (ps)
+====== ====== ============ ========= ============= ========= ==================
+clk    SS     10,468       280.4     254.9 - 296.2 41.3      25.4
+clk    FF     10,468       169.9     154.7 - 184.3 29.6      15.2
+pclk   SS     375          171.9     167.3 - 176.7 9.4       4.5
+pclk   FF     375          96.3      94.7 - 99.4   4.7       1.6
+====== ====== ============ ========= ============= ========= ==================
+
+The 130 spare flops are the ``clk`` tree's only new sinks. Every macro clock
+pin still leads the earliest register that launches into it, by 10.3 ps or
+more at FF and 16.6 ps or more at SS.
+
+The constraints of release 1.2 count the port budgets from these arrivals,
+measured on the spare layout:
+
+======== ========================== =========================== ==============================================
+Corner   ``clk`` early / late (ps)  ``pclk`` early / late (ps)  Register nearest the ``clk`` mean
+======== ========================== =========================== ==============================================
+SS       259.57 / 301.24            157.22 / 186.65             ``u_train.queue_meta[38]``
+TT       193.88 / 224.84            113.15 / 133.42             ``u_return.bank_l4[6]``
+FF       157.23 / 182.61            88.69 / 103.96              ``u_cvu.g_entry[11].u_entry.key[50]``
+======== ========================== =========================== ==============================================
+
+Through the views of release 1.2, the worst setup and hold slack of every port
+group agrees with flat timing of the spare layout within 1.53 ps at every
+corner and in both modes (``make spare-abstract-check``, in the release target
+of commit 8bc252e). The lookup latency on the workload is 7 cycles in every
+bank and slot, as in release 1.1. The worst hold at FF is +7.3 ps, on the
+``lsu_st_addr`` inputs, against +9.0 ps in release 1.1; the ``lsu`` input group
+has 6.93 ps of hold at FF in flat timing, the least of any port group.

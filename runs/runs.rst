@@ -2,7 +2,7 @@ Layout runs
 ===========
 
 Each run below was made on the working tree before it was committed, on
-2026-12-20, and eco4 to so12 on 2026-12-21. Setup slack is the worst at the slow corner and hold slack the
+2026-12-20, and eco4 to so17 on 2026-12-21. Setup slack is the worst at the slow corner and hold slack the
 worst at the fast corner, as the flow's own reports give them at the last
 stage reached (placement estimates at the tree, global routes at global
 routing, extracted wires after detailed routing). No run had a failing
@@ -71,6 +71,12 @@ so9     lvp recorded, clean     +115.1     0      +9.3       --        routing 0
 so10    release, lvp            +115.1     0      +9.3       --        routing 0, DRC 0                 cells 8,420 um2, 52.4 %    0d43afa
 so11    lvp_eco recorded        +115.1     0      +9.0       --        routing 0, DRC 0                 cells 8,422 um2, 52.4 %    0d43afa
 so12    release, lvp_eco        +115.1     0      +9.0       --        routing 0, DRC 0                 cells 8,422 um2, 52.4 %    0d43afa
+sp1     spare cells on eco4     +109.4     0      +8.9       --        router 0                         54,231 cells               d91650c
+so13    sign-off of sp1         passed     0      passed     --        grid failed                      not read                   75c6f12
+so14    grid only, sp1          --         --     --         --        grid passed                      --                         d91650c
+so15    lvp_spare recorded      +115.1     0      +7.3       --        routing 0, DRC 0, faults failed  cells 8,560 um2, 52.8 %    d91650c
+so16    lvp_spare recorded      +115.1     0      +7.3       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    8bc252e
+so17    release, lvp_spare      +115.1     0      +7.3       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    8bc252e
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -85,6 +91,16 @@ constraints on its extracted wires, and so8 is the sign-off of release 1.1
 (``signoff/lvp_eco.toml``), which wrote that configuration's record. Runs so9
 to so12 are the release target in a clean checkout of 0d43afa: each
 configuration once with ``--record`` and once with ``--release``.
+Run sp1 reports the slack of the flow's constraints on its extracted wires,
+as eco4 does. so13 was a whole sign-off of sp1's first layout, on
+75c6f12, abandoned after its grid check failed (filler supply pins on no
+net); so14 ran the grid check alone on the layout of d91650c. Run so15 is
+the recording run of a first release target in a clean checkout of d91650c:
+it ended with SIGNOFF FAIL on the faults check alone (30 passed), since the
+three spare map faults looked for a word that every run of their checks
+prints, and the target was stopped there. Runs so16 and so17 are the release
+target of release 1.2 in a clean checkout of 8bc252e, which mends those
+faults.
 
 Records
 -------
@@ -113,4 +129,6 @@ Record                         Runs
 ``release_1.0.rst``            so6 and so7: the record and the release of pd65
 ``eco4_stride.rst``            eco4: the stride disable of release 1.1 on pd65
 ``release_1.1.rst``            so9 to so12: the release of release 1.1
+``sp1_spares.rst``             sp1, so13 to so15: the spare cells of release 1.2
+``release_1.2.rst``            so16 and so17: the release of release 1.2
 =============================  ====================================================

@@ -39,3 +39,23 @@ lvp_eco,setup_slack_ns,0.115079
 lvp_eco,synth_cells,45433
 lvp_eco,timed_endpoints,45628
 lvp_eco,wire_length_um,597007
+lvp_spare,bench_cvu_searches_per_cycle,5
+lvp_spare,bench_lookup_latency_max,7
+lvp_spare,bench_lookup_latency_min,7
+lvp_spare,bench_predictions_per_cycle,3
+lvp_spare,bench_sustained_from_ns,701
+lvp_spare,bench_sustained_to_ns,1669.8
+lvp_spare,cell_area_um2,8559.71
+lvp_spare,core_area_um2,32843.7
+lvp_spare,die_area_um2,34451.5
+lvp_spare,excepted_endpoints,1332
+lvp_spare,exceptions,10
+lvp_spare,hold_slack_ns,0.007305
+lvp_spare,lookup_latency_spread,0
+lvp_spare,max_delays_ns,1.111
+lvp_spare,period_ns,1.111
+lvp_spare,power_mw,35.3071
+lvp_spare,setup_slack_ns,0.115149
+lvp_spare,synth_cells,45433
+lvp_spare,timed_endpoints,45628
+lvp_spare,wire_length_um,598398
