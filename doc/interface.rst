@@ -5,8 +5,8 @@ This document gives what the core and the APB master see at the ports of
 ``lvp``: every port, every register, the cycle in which each result appears, and
 the outcome wherever requests meet on one bank, row, entry or register. The
 fields, encodings and update rules it refers to are defined in the Denpasar-LVP
-specification. It describes release 1.1. Release 1.0 differs only in CTRL bit
-[2], as the section "Release 1.0" gives.
+specification. It describes release 1.3. The earlier releases differ only in
+CTRL bits [2] and [3], as the section "Earlier releases" gives.
 
 Conventions
 -----------
@@ -20,8 +20,8 @@ than ``ren_valid[i]`` is 0 while ``ren_valid[i]`` is 0, and every ``ren_cvu_``
 field of slot i other than ``ren_cvu_valid[i]`` is 0 while ``ren_cvu_valid[i]``
 is 0.
 
-The core copy of the control word is the predict enable, CVU enable, threshold
-and stride disable as the core domain holds them. It follows the CTRL and
+The core copy of the control word is the predict enable, CVU enable, threshold,
+stride disable and counter freeze as the core domain holds them. It follows the CTRL and
 THRESHOLD registers as described under "Control word".
 
 Clock, reset and scan ports
@@ -286,7 +286,7 @@ completes one cycle later at the earliest.
 Address                      Read                                      Write
 ============================ ========================================= ==========================================
 0x00 CTRL                    no wait. Fields as in the CTRL table.     waits until the core copy holds the word,
-                                                                       no wait in core reset. Bits [31:3] are
+                                                                       no wait in core reset. Bits [31:4] are
                                                                        ignored.
 0x04 THRESHOLD               no wait. [2:0] threshold, other bits 0    as CTRL. Bits above [2] are ignored.
 0x10 + 4k, k = 0 to 9        waits for a fresh snapshot and returns    no wait, no effect, ``apb_pslverr`` 1
@@ -303,22 +303,27 @@ CTRL bits Field             Access Reset Description
 [1]       CVU enable        RW     0     searches can hit and inserts be written while set
 [2]       stride disable    RW     0     a hit of class stride makes no prediction while
                                          set
-[31:3]    reserved          RO     0     must be written 0. Writes are ignored, reads
+[3]       counter freeze    RW     0     no counter changes while set, as given under
+                                         "Counter freeze"
+[31:4]    reserved          RO     0     must be written 0. Writes are ignored, reads
                                          return 0.
 ========= ================= ====== ===== =================================================
 
-Software whose every CTRL write since ``presetn`` has bit [2] at 0 sees exactly
-the behaviour of release 1.0. Release 1.0 ignored bit [2], so software that
-wrote it as 1 loses stride predictions in release 1.1. This is the only
-incompatibility.
+Software whose every CTRL write since ``presetn`` has bit [3] at 0 sees exactly
+the behaviour of release 1.2, and with bits [3:2] at 0 that of release 1.0.
+Releases 1.0 to 1.2 ignored bit [3], so software that wrote it as 1 finds the
+counters frozen in release 1.3 and reads the bit back as 1, and software that
+wrote bit [2] as 1 loses stride predictions from release 1.1 on and reads that
+bit back as 1. These are the only incompatibilities.
 
 CTRL resets to 0 and THRESHOLD to 2, both by ``presetn``. The counters reset
 to 0 by ``rst_n`` only, count modulo 2^32, and are not affected by ``presetn``.
-Each counts one event at the edge given below, and takes it into account no
-later than four ``clk`` edges after that edge.
+Each event belongs to the event edge given below and is added to its counter
+at its count edge, which the section "Counter freeze" gives, no later than
+four ``clk`` edges after the event edge.
 
 === =================== ============================================================== ==============
-k   Counter             Event                                                          Edge
+k   Counter             Event                                                          Event edge
 === =================== ============================================================== ==============
 0   lookups             each valid lookup slot, granted or not                         L1
 1   predictions         each result with ``ren_predict`` set                           L7
@@ -338,21 +343,83 @@ Ln, Tn and Cn are the n-th ``clk`` edges after the request was presented, with
 L1, T1 and C1 at the end of the presenting cycle. A counter read returns a
 snapshot taken at a ``clk`` edge between its setup edge and its completion. Its
 value is at least the count of events whose edges lie four or more ``clk``
-cycles before the setup edge. The snapshot is taken no later than the ``clk``
-edge at which the acknowledge rises. Because the acknowledge passes a two-flop
-synchroniser and ``apb_pready`` comes from a register, that edge lies no later
-than the ``pclk`` edge two before the one at which ``apb_pready`` rises, so the
+cycles before the setup edge. The snapshot is taken at the ``clk`` edge after
+the one at which the acknowledge rises. Because the acknowledge passes a
+two-flop synchroniser and ``apb_pready`` comes from a register, that edge lies
+no later than the ``pclk`` edge two before the one at which ``apb_pready`` rises,
+so the
 value is at most the count of events whose edges come no later than that
 ``pclk`` edge. When no event occurs from four ``clk`` cycles before the setup
-edge until the completion, the value is exact.
+edge until the completion, the value is exact. A snapshot taken at a ``clk``
+edge holds every event whose count edge comes before that edge, and none
+other.
+
+Counter freeze
+~~~~~~~~~~~~~~
+
+Each counter adds the events of one cycle at one ``clk`` edge, their count
+edge, as the table gives.
+
+=== =================== ===========================================
+k   Counter             Count edge
+=== =================== ===========================================
+0   lookups             L3
+1   predictions         L8
+2   lookups lost        L3
+3   training written    T5
+4   training merged     T5
+5   training dropped    T5, for a drop by a full queue (T3) or by
+                        the sweep (T2)
+6   CVU load searches   C3
+7   CVU hits            C3
+8   CVU invalidations   C2
+9   CVU inserts         C3
+=== =================== ===========================================
+
+While the core copy's counter freeze is set, no counter changes. Let Ef be the
+``clk`` edge at which the core copy's freeze changes to 1 and Eu the edge at
+which it changes back to 0.
+
+============================== ==================================================
+Count edge of an event         Outcome
+============================== ==================================================
+Ef or earlier                  counted
+Ef + 1 to Eu                   dropped, and never counted later
+Eu + 1 or later                counted
+============================== ==================================================
+
+``rst_n`` clears the counters while they are frozen, as at any other time.
+Outside a core reset, Ef lies after the setup edge of the CTRL write that sets
+the freeze and no later than the ``pclk`` edge two before the one at which
+that write's ``apb_pready`` rises, and Eu likewise for the write that clears
+it. A write completed while the APB side sees the core in reset takes hold as
+given under "``rst_n`` alone".
+
+A counter read whose setup edge follows the completion of the freezing write
+takes its snapshot after Ef, and so returns the frozen value exactly, the first
+such read included. Every read of one counter returns that value until the
+setup edge of the clearing write, a core reset or an APB reset. The ten values
+hold every event whose count edge is Ef or earlier, and none other. A lookup
+presented in the last few cycles before Ef can therefore be counted without
+its prediction, whose count edge is five edges later.
+
+The APB port carries one transfer at a time, so a counter read either
+completes before the setup edge of a CTRL write or has its setup edge after
+that write's completion. A counter read completed before the freezing write
+returns a running count under the rule for counter reads. The core copy
+changes at the capture edge of a round, at which the acknowledge rises, and the
+snapshot of that round is taken at the next edge, so it holds every event
+counted at the capture edge.
 
 Control word
 ~~~~~~~~~~~~
 
-The core copy changes at one ``clk`` edge per change, all six bits together.
+The core copy changes at one ``clk`` edge per change, all seven bits together.
 A write to CTRL or THRESHOLD completes only after the core copy holds the
 written word, or a word written after it. The core copy takes the new word at
-an edge after the write's setup edge and before its completion. Reads of CTRL
+an edge after the write's setup edge and before its completion, except for a
+write that completes while the APB side sees the core in reset, which takes
+hold as given under "``rst_n`` alone". Reads of CTRL
 and THRESHOLD return the APB registers, which hold the written value once the
 write completes.
 
@@ -364,10 +431,16 @@ lookups presented after the write completes                    use the new predi
 searches and inserts presented after the write completes       use the new CVU enable, until the next change
 a CVU enable write of 0 that completes                         every entry has been invalidated
 enable written 0 and then 1, back to back                      both reach the core, so the CVU is flushed
+counter reads after a freeze write of 1 completes              the frozen value, until a write of 0 is taken or
+                                                               a reset
+freeze written 1 and then 0, back to back                      both reach the core, and events whose count edges
+                                                               fall from the first completion to the second setup
+                                                               edge are dropped
 ============================================================== ==================================================
 
 Between the setup edge and the completion of a write, the edge at which the
-core copy changes is free. A lookup takes its enable in cycle t+1 and its
+core copy changes is free. A counter takes the freeze in the cycle that ends at
+its count edge. A lookup takes its enable in cycle t+1 and its
 threshold and stride disable in cycle t+5, and a search or insert takes its CVU
 enable in cycle n+1. Every field taken in a cycle after the edge at which the
 core copy changes comes from the new word, and every field taken in a cycle
@@ -412,9 +485,11 @@ State                ``rst_n`` alone                            ``presetn`` alon
 ==================== ========================================== ==========================================
 CTRL, THRESHOLD      kept                                       0 and 2
 core copy            predict and CVU disabled, threshold 2,     kept until the loop carries CTRL 0 and
-                     stride disable 0, then the word of CTRL    THRESHOLD 2, or a word written from P2
-                     and THRESHOLD by the loop before E257      on, to it
-counters             0                                          kept
+                     stride disable 0, counter freeze 0, then   THRESHOLD 2, or a word written from P2
+                     the word of CTRL and THRESHOLD by the      on, to it
+                     loop before E257
+counters             0, counting until the core copy holds a    kept, and frozen while the core copy's
+                     set freeze again                           freeze stays set
 ==================== ========================================== ==========================================
 
 ``rst_n`` alone
@@ -424,15 +499,31 @@ At the first ``clk`` edge at which ``rst_n`` is low, every core flop is reset.
 From that edge all ``ren_`` and ``ren_cvu_`` outputs are 0 until the first
 results after E2. Lookups, trainings, searches and frees in flight are lost, and
 so are the queues, the CVU entries and the counters. The core copy becomes
-predict and CVU disabled with threshold 2 and stride disable 0. The request and
-acknowledge loop restarts and the core copy holds the APB registers' word again
+predict and CVU disabled with threshold 2, stride disable 0 and counter freeze
+0. The request and acknowledge loop restarts and the core copy holds the APB registers' word again
 before E257, provided ``presetn`` is high and no control write is in progress.
 Inserts registered before E257 are therefore written or dropped depending on
 when the word arrives. From E257 on, under the same conditions, every outcome
-is deterministic. The lookup registered at E2, the first after the reset, is
+is deterministic but the counter values when the freeze is set, as given
+below. The lookup registered at E2, the first after the reset, is
 not granted and makes no prediction whatever the word. The lookup registered at
 E257 is the first that can be granted, and under the same conditions it takes
 the stride disable that CTRL holds.
+
+With the counter freeze set in CTRL, the counters count from 0 after the reset,
+as in release 1.2, until the core copy holds the word again. Let Ec be the
+first ``clk`` edge after E1 at which the loop carries the word to the core copy.
+It lies no later than 16 ``pclk`` cycles after E1, and so before E257, and it
+is free within that window. Events whose count edges come no later than Ec are
+counted, and later ones are dropped while the freeze stays set. A freeze
+written while the APB side sees the core in reset, or a waiting write that the
+reset overtakes, completes without wait states and takes hold at Ec in the same
+way. Every counter read that completes with ``apb_pslverr`` 0 after the reset
+then returns that count exactly, the first included, even when its own round is
+the one that carries the word, since its snapshot is taken at the edge after
+Ec. The counter values after a
+core reset with the freeze set therefore depend on Ec, and are the one outcome
+from E257 on that is not deterministic.
 
 The APB side keeps running. CTRL and THRESHOLD keep their values, so a CTRL
 read returns the stride disable as written before the reset. While the
@@ -461,6 +552,15 @@ disabled word in cycle t+5 is therefore judged with threshold 2 and the stride
 disable clear, even when the old word had it set. A CTRL read taken at P2
 returns 0.
 
+Counters frozen before the reset stay frozen until the edge at which the
+disabled word arrives, and count from the next edge. A counter read taken at P2
+or later returns the frozen value together with the events whose count edges
+lie after that edge and before the read's snapshot, which may be none. If a
+CTRL write with the freeze set, taken at P2 or later, overtakes the disabled
+word, the counters either stay frozen throughout or count from the edge after
+the disabled word arrives until the written word arrives. Which of the two
+happens is free.
+
 A CTRL or THRESHOLD write taken at P2 or later can overtake the disabled word.
 The core copy then goes from the old word either to the written word or
 through the disabled word (CTRL 0, THRESHOLD 2) to it, and the write completes
@@ -486,20 +586,24 @@ applied before functional use is resumed. Shift does not depend on the levels of
 ``scan_out[k]`` is its last flop. Chains 0 to 7 are on ``clk`` and chain 8 on
 ``pclk``. Shift runs with both clocks at 10 ns.
 
-Release 1.0
------------
+Earlier releases
+----------------
 
-Release 1.0 has no stride disable. Everything else in this document holds for
-it unchanged.
+Release 1.0 has neither the stride disable nor the counter freeze. Releases
+1.1 and 1.2 have the stride disable and no counter freeze, and are equal at the
+ports. Everything else in this document holds for them unchanged.
 
-============================ ========================================== ==========================================
-Item                         Release 1.0                                Release 1.1
-============================ ========================================== ==========================================
-CTRL bit [2]                 not stored. Writes are ignored, reads      stride disable, RW, 0 after ``presetn``
-                             return 0.
-CTRL bits [31:3]             ignored on write, read 0                   reserved, must be written 0, ignored on
-                                                                        write, read 0
-``ren_predict`` for a        set when its confidence is at least the    as release 1.0 while the stride disable
-granted stride-class hit     threshold                                  is clear, else 0
-core copy                    five bits                                  six bits, changing together
-============================ ========================================== ==========================================
+=================== ============================= ============================= =============================
+Item                Release 1.0                   Releases 1.1 and 1.2          Release 1.3
+=================== ============================= ============================= =============================
+CTRL bit [2]        not stored, read 0            stride disable                stride disable
+CTRL bit [3]        not stored, read 0            not stored, read 0            counter freeze
+CTRL reserved bits  [31:2], ignored on write      [31:3], must be written 0     [31:4], must be written 0
+``ren_predict`` for set when its confidence is at as release 1.0 while the      as release 1.1
+a granted stride-   least the threshold           stride disable is clear,
+class hit                                         else 0
+counters            count every event             as release 1.0                as release 1.0 while the
+                                                                                core copy's freeze is clear,
+                                                                                else unchanged
+core copy           five bits                     six bits, changing together   seven bits, changing together
+=================== ============================= ============================= =============================

@@ -279,7 +279,8 @@ registers. Addresses are byte addresses, and bits [1:0] are ignored.
 Address                   Register    Access Fields                                 Reset
 ========================= =========== ====== ====================================== ===================
 0x00                      CTRL        RW     [0] predict enable, [1] CVU enable,    0, by ``presetn``
-                                             [2] stride disable, [31:3] reserved
+                                             [2] stride disable, [3] counter
+                                             freeze, [31:4] reserved
 0x04                      THRESHOLD   RW     [2:0] confidence threshold             2, by ``presetn``
 0x10 + 4k, k = 0 to 9     COUNTER k   RO     [31:0] event count, wrapping           0, by ``rst_n``
 ========================= =========== ====== ====================================== ===================
@@ -305,12 +306,14 @@ The counters live in the core domain. The control word crosses to ``clk`` by a
 free-running four-phase request and acknowledge loop with two-flop
 synchronisers. At each round trip the ``pclk`` side loads a held copy of the
 newest word and raises the request. The ``clk`` side, on the synchronised
-request, takes the word into its core copy, takes a snapshot of all ten
-counters and raises the acknowledge. The ``pclk`` side then takes the snapshot
+request, takes the word into its core copy and raises the acknowledge, and at
+the next edge takes a snapshot of all ten counters, so that a snapshot holds
+the counters as the newly taken word leaves them. The ``pclk`` side then takes
+the snapshot
 and drops the request, and the ``clk`` side drops the acknowledge. The data is
 stable while the request or acknowledge that carries it is up. The held word
-has no reset in any of its six bits. It is loaded at every launch and read by
-the core only while the request is up. The core copy takes all six bits of the
+has no reset in any of its seven bits. It is loaded at every launch and read by
+the core only while the request is up. The core copy takes all seven bits of the
 word at one ``clk`` edge.
 
 ======= ================ ==================
@@ -320,10 +323,14 @@ Bits    Field            Register
 [1]     CVU enable       CTRL [1]
 [4:2]   threshold        THRESHOLD [2:0]
 [5]     stride disable   CTRL [2]
+[6]     counter freeze   CTRL [3]
 ======= ================ ==================
 
-Release 1.0 had the five bits [4:0]. The stride disable was appended as the
-highest bit so that the other bits kept their places and names.
+Release 1.0 had the five bits [4:0]. The stride disable and then the counter
+freeze were appended as the highest bit so that the other bits kept their
+places and names. While the core copy's counter freeze is set, no counter
+changes and the events of that cycle are dropped. The interface specification,
+section "Counter freeze", gives the edges.
 
 A write to CTRL or THRESHOLD completes only after a round trip launched after
 the write has delivered the word to the core. Two writes in quick succession
@@ -351,11 +358,12 @@ transfer completes at P3 at the earliest.
 Reset        Clock   Effect when asserted alone
 ============ ======= ==========================================================================
 ``rst_n``    clk     clears pipelines, queues, CVU, counters and the core copy of the control
-                     word (disabled, threshold 2, stride disable 0), then runs the sweep.
-                     While ``presetn`` is high and no control write is in progress, the loop
-                     delivers the APB word again before the sweep ends, so under the same
-                     conditions every outcome from E257 on is deterministic.
-``presetn``  pclk    returns CTRL, the stride disable included, and THRESHOLD to their reset
+                     word (disabled, threshold 2, stride disable 0, counter freeze 0), then
+                     runs the sweep. While ``presetn`` is high and no control write is in
+                     progress, the loop delivers the APB word again before the sweep ends, so
+                     under the same conditions every outcome from E257 on is deterministic,
+                     but for the counter values when the freeze is set.
+``presetn``  pclk    returns CTRL, the stride disable and freeze included, and THRESHOLD to their reset
                      values. The loop then carries the disabled word, or a word written from
                      P2 on, to the core. The core domain runs on with its old word until
                      then.
@@ -755,3 +763,61 @@ chain two flops shorter. It does not store CTRL bit [2], so writes of it are
 ignored, reads return 0, and a stride-class hit predicts under the same rule as
 a last-class hit. The interface specification, section "Release 1.0", lists
 the differences seen at the ports.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the counter freeze, CTRL bit [3], to release 1.2 (commit
+8bc252e, spare run sp1). Software reads the ten counters one access at a time,
+each from a snapshot of its own, so a set of counters read while the block runs
+never describes one interval. With the freeze set, every counter stops at one
+``clk`` edge, software reads them all and clears the bit. The interface
+specification, section "Counter freeze", gives the edges.
+
+The change is made on the routed layout of release 1.2 in metal and vias
+alone. No cell is added, removed, moved or resized: the new logic is made from
+the spare cells of release 1.2, and only the wiring of planned nets changes.
+The RTL and testbench changes are patches applied after those of release 1.1,
+and the patched RTL is synthesised only as the reference for equivalence.
+
+================================ ======== ==========================================================
+Logic                            Clock    Made from
+================================ ======== ==========================================================
+CTRL bit [3]                     ``pclk`` spare flop with an inverter and an AO32 for its reset and
+                                          write enable, as bit [2]
+held word bit [6]                ``pclk`` spare flop with an inverter and an AO32 for its load at
+                                          each launch
+core copy bit [6]                ``clk``  spare flop with an OAI22 for its reset and capture
+copies of the core copy bit      ``clk``  one spare flop each, holding the inverse, loaded at the
+                                          core copy's edge by a shared OA21 and OR2
+snapshot take                    ``clk``  spare flop of the capture with an inverter to the enable of
+                                          the counter snapshot's clock gate, which now loads one edge
+                                          after the capture
+CTRL read data bit [3]                    an OR2 and an OA21 in the read-data multiplexer
+event gates                               one OR-type spare a gated net, an AND for the one net of
+                                          true polarity
+================================ ======== ==========================================================
+
+The kit's scan flops have only an inverted output, so the event nets of the
+counters mostly carry their events inverted. A planning step reads every
+counter's fan-in in the release 1.2 netlist, finds the net on which each event
+enters the counter's own logic, reads its polarity and takes the gate form that
+blocks it: an OR with the freeze for an inverted event, an AND with the
+freeze's inverse for a true one. The loads of that net inside the counter move
+to the gated net and its other loads, such as the scan chain, stay. The six
+registered increments give 12 gated nets and the CVU events nine more. The
+invalidation counter's second store slot enters it in both polarities behind
+an inverter that other CVU logic shares, so it is gated on two nets, 22 in
+all, one more than the plan's bound of 21.
+
+The events enter each counter at the start of its longest carry chain. Taken
+from the core copy through one fan-out tree, the freeze reached the gates some
+100 ps after the events, and the worst setup slack fell from 115.1 ps to
+28.5 ps at SS. The freeze therefore comes from copies of the core copy
+register, one for each branch of up to four nearby gates. Each copy holds the
+inverse of the core copy, so that its output is the freeze itself and reaches
+its gates with no inverter. The copies load at the same ``clk`` edge as the core
+copy, from the complement of its capture function with the core copy's own
+value in the hold term, and take the reset at the same edges as the core copy,
+so the seven bits still change at one edge.
+
