@@ -24,6 +24,8 @@ include eco/stride.mk
 include tools/stride.mk
 include eco/spare.mk
 include tools/spare.mk
+include eco/freeze.mk
+include tools/freeze.mk
 include scripts/leakage.mk
 include scripts/checks.mk
 
@@ -42,6 +44,7 @@ bench:
 endif
 
 include tests/stride_mutants/mutants.mk
+include tests/freeze_mutants/mutants.mk
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -73,16 +76,37 @@ ci:
 
 # The whole sign-off from a clean checkout: release 1.0 to its stream and
 # its timing ECO, the stride disable ECO of release 1.1 on that layout, the
-# spare cells of release 1.2 on that one, and the hand-off views of release
-# 1.2, then the sign-off command and the project's own checks of the release
-# 1.2 layout. Each step runs even when one before it fails, and any failure
-# fails the target at the end. The sign-off command refuses --record beside
+# spare cells of release 1.2 on that one, the counter freeze of release 1.3
+# in metal on that one, and the hand-off views of release 1.3, then the
+# sign-off command and the project's own checks of the release 1.3 layout.
+# Each step runs even when one before it fails, and any failure fails the
+# target at the end. The sign-off command refuses --record beside
 # --release, so SIGNOFF_ARGS="--release --record" makes a recording run and
-# then a release run. The older releases are signed off by signoff-1.0-1.1.
+# then a release run. The older releases are signed off by signoff-1.2 and
+# signoff-1.0-1.1.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUNS = $(if $(and $(filter --release,$(SIGNOFF_ARGS)),$(filter --record,$(SIGNOFF_ARGS))),\
   "$(filter-out --release,$(SIGNOFF_ARGS))" "$(filter-out --record,$(SIGNOFF_ARGS))","$(SIGNOFF_ARGS)")
-signoff: spare-eco spare-handoff $(STRIDE_SRC)/applied
+signoff: freeze-eco freeze-handoff $(FREEZE_SRC)/applied
+	status=0; \
+	$(MAKE) --no-print-directory freeze-synth || status=1; \
+	$(MAKE) --no-print-directory spare-map || status=1; \
+	$(MAKE) --no-print-directory stride-chains || status=1; \
+	$(MAKE) --no-print-directory spare-chains || status=1; \
+	$(MAKE) --no-print-directory freeze-map || status=1; \
+	$(MAKE) --no-print-directory freeze-chains || status=1; \
+	$(MAKE) --no-print-directory freeze-layers || status=1; \
+	for args in $(SIGNOFF_RUNS); do \
+	  signoff run signoff/lvp_freeze.toml -j $(FLOW_THREADS) $$args || status=1; \
+	done; \
+	$(MAKE) --no-print-directory freeze-own-checks || status=1; \
+	$(MAKE) --no-print-directory freeze-abstract-check || status=1; \
+	$(MAKE) --no-print-directory freeze-clock-check || status=1; \
+	exit $$status
+
+# release 1.2 with its own checks
+.PHONY: signoff-1.2
+signoff-1.2: spare-eco spare-handoff $(STRIDE_SRC)/applied
 	status=0; \
 	$(MAKE) --no-print-directory spare-map || status=1; \
 	$(MAKE) --no-print-directory stride-chains || status=1; \

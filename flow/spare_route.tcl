@@ -1,5 +1,6 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/held_route.tcl
 
 # a scratch copy of the routed layout, read from its DEF
 read_lef $::env(TECH_LEF)
@@ -105,37 +106,7 @@ dict for {name net} $routed_nets {
     odb::dbWire_destroy [$net getWire]
   }
 }
-set held 0
-set shape_count 0
-set shapes [odb::dbWireShapeItr]
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [dict exists $routed_nets [$net getName]]} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire == "NULL"} {
-    continue
-  }
-  set special [odb::dbSWire_create $net ROUTED]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    if {[$shape isVia]} {
-      set via [$shape getTechVia]
-      if {$via == "NULL"} {
-        set via [$shape getVia]
-      }
-      odb::dbSBox_create $special $via {*}[$shape getViaXY] NONE
-    } else {
-      set box [$shape getBox]
-      odb::dbSBox_create $special [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-    }
-    incr shape_count
-  }
-  odb::dbWire_destroy $wire
-  $net setSpecial
-  incr held
-}
+lassign [hold_other_nets $routed_nets] held shape_count
 utl::info FLW 1021 "$held nets held as special wiring, $shape_count shapes."
 
 # pin access of every cell against the held wiring, then the route on the
@@ -385,12 +356,8 @@ while {1} {
     }
     continue
   }
-  set report [read [open $output/spare_route_drc.rpt]]
-  set markers [llength [regexp -all -inline -line {^violation type} $report]]
-  if {$markers == 0 && [string trim $report] != ""} {
-    fail "The router's report $output/spare_route_drc.rpt could not be read."
-  }
-  set culprits [marker_culprits $report]
+  set markers [route_markers $output/spare_route_drc.rpt]
+  set culprits [marker_culprits [read [open $output/spare_route_drc.rpt]]]
   if {$markers == 0 || [dict size $culprits] == 0} {
     break
   }

@@ -53,6 +53,7 @@ def main():
         print("splice FAIL: the scratch route made vias of its own")
         return 1
 
+    # spares with the nets on their pins, or nets alone, named without DEF's escapes
     spares = []
     nets = set()
     with open(args.plan) as file:
@@ -63,8 +64,10 @@ def main():
                 for connection in words[7:]:
                     pin, net = connection.split(":")
                     nets.add(f"spare_{words[1]}_{net}" if net in ("low", "high") else net)
-    if not spares:
-        print(f"splice FAIL: {args.plan} plans no spares")
+            elif words and words[0] == "net":
+                nets.add(words[1])
+    if not spares and not nets:
+        print(f"splice FAIL: {args.plan} plans no spares and no nets")
         return 1
 
     # cells: the base's, fillers and all, with the spares added
@@ -80,11 +83,14 @@ def main():
     # nets: the base's, the spares' nets taken from the scratch route
     routed_nets, _ = entries(routed["NETS"].group(2))
     base_nets, net_order = entries(base["NETS"].group(2))
+    escaped = {name.replace("\\", ""): name for name in list(routed_nets) + list(base_nets)}
+    nets = {escaped.get(name, name) for name in nets}
     for name in sorted(nets):
         if name not in routed_nets:
             print(f"splice FAIL: net {name} is not in the scratch route")
             return 1
-        if "+ ROUTED" not in routed_nets[name]:
+        pins = len(re.findall(r"\( \S+ \S+ \)", routed_nets[name].split("+")[0]))
+        if "+ ROUTED" not in routed_nets[name] and pins > 1:
             print(f"splice FAIL: net {name} has no wiring in the scratch route")
             return 1
         if name not in base_nets:
