@@ -328,3 +328,110 @@ fix for each.
    measured from the spare map and the layout (``make spare-distance``) and must be at
    most 15 um.", "``scripts/spare_distance.py`` on the layout of run sp1", "passed:
    12.36 um"
+
+Review of the counter freeze plan (release 1.3)
+-----------------------------------------------
+
+The plan of the counter freeze of release 1.3 (specification, section
+"Release 1.3") was reviewed by reading, against the requirements, the plan's
+own control section, the kit's Liberty and the sign-off command's notes,
+before the specification was written. Five faults were shown, one of them
+against a stale sentence of the control section, and the plan carries a fix
+for each.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 5, 38, 8, 30, 14, 5
+
+   "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   "FZ1", "The control section said that APB writes complete without wait states. A freeze
+   written just after a round trip started would complete at once, the next counter read
+   would take the snapshot already under way, and that counter would stop some 40 to 60
+   ``clk`` cycles before the other nine, unseen by software.", "high", "A CTRL write
+   completes only when the core copy holds the word, as in release 1.0, so every counter
+   read whose setup edge follows the completion returns the frozen value, the first
+   included. A freeze written in core reset completes without wait and takes hold at the
+   first edge after E1 at which the loop carries the word (interface specification,
+   ``rst_n`` alone).", "runs ``freeze_reads`` and ``freeze_resets`` of the patched
+   testbench, on the patched RTL and in sign-off", "passed: bench of so18 (16 of 16) and so20"
+   "FZ2", "Every register is a kit scan flop with only a QN output, so a gated net may
+   carry its event inverted. An AND with the inverted freeze on such a net gives 0 on both
+   bits while frozen, which the adder takes as an increment of 3.", "medium", "The plan
+   reads each gated net's polarity from the release 1.2 netlist and takes the gate form
+   that blocks it: 21 nets are inverted and take an OR with the freeze, one is true and
+   takes an AND with its inverse.", "``equiv`` of ``signoff/lvp_freeze.toml`` against the
+   patched RTL's synthesis, run ``freeze_full_traffic``", "passed: ``equiv`` of so18 and so20, 6 of 6"
+   "FZ3", "Synthesis can fold the hit bits into the hit counter's adder, so no two-bit
+   increment net exists, and rebuilding a gated increment needs a new 32-bit incrementer.",
+   "medium", "Each event is gated where it enters its counter's logic: that net's loads
+   inside the counter move to the gated net and its other loads stay. The three hit bits
+   enter the hit counter's first full adder directly. 22 gated nets for 21 event bits,
+   since the second store slot enters the invalidation counter in both polarities behind
+   an inverter that other logic shares.", "the plan's gate list (``eco/freeze_plan.txt``,
+   run record fz8), ``equiv``", "done: 22 gates in the plan of fz9, ``equiv`` passed in so18 and so20"
+   "FZ4", "The nearest ``pclk`` leaf to a west cluster can be the one behind the counter
+   snapshot's clock gate. An APB-side flop joined there loads only when the snapshot is
+   taken, so the freeze arrives late or never.", "medium", "The plan takes ``pclk`` and
+   ``clk`` leaves only from the nets reached from the clock port through buffers and
+   inverters, and lists each taken flop's leaf.", "``crossings`` and ``constrained`` of
+   ``signoff/lvp_freeze.toml``, the plan's flop lines, run ``freeze_mid_traffic``",
+   "passed: ``crossings`` and ``constrained`` of so18 and so20; the two ``pclk`` flops on ``clknet_leaf_4_pclk`` and ``clknet_leaf_6_pclk``"
+   "FZ5", "The ``[frozen]`` exception 'the spare flops taken' names every taken flop, but
+   the ``clk`` flops keep their leaves, and the frozen check fails an exception that
+   matches no change, while a wildcard would hide an unplanned clock move.", "low", "The
+   exception names exactly the two flops moved to ``pclk`` leaves, as the plan gives
+   them.", "``frozen`` of ``signoff/lvp_freeze.toml``", "passed: ``frozen`` of so18 and so20, the exception matching its two changes"
+
+Review of the release 1.3 specification
+---------------------------------------
+
+The specification of the counter freeze (interface specification, sections
+"Counter freeze", "Control word" and "Resets", and the specification's
+"Control and counters" and "Release 1.3") was read by a reader who had only
+the requirements, the change and these two documents, before the testbench
+was final. Ten findings were made, and the text was mended for each.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 5, 38, 8, 30, 14, 5
+
+   "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   "SF1", "After a freeze written in core reset, the round that first carries the word can
+   also serve a counter read, whose snapshot at Ec lacks the events counted at Ec, so the
+   first read after the reset differs from the second. The patched testbench showed it in
+   4 of 8 resets (run ``freeze_reset_read``).", "high", "The snapshot is taken one edge
+   after the capture, by a register of the capture (``u_ctrl_sync.snapshot_take``) that
+   enables the snapshot's clock gate, so every read returns the frozen value, the first
+   included. The RTL patch and the layout change take one more spare flop and inverter for
+   it.", "runs ``freeze_resets`` and ``freeze_reset_read``, mutant
+   ``snapshot_at_capture``", "passed: bench of so18 and so20; the mutant caught (``make freeze-mutants``, 15 of 15)"
+   "SF2", "The rules that place Ef between a write's setup edge and its completion do not
+   hold for a write completed in core reset.", "medium", "Each such rule names that case
+   and points to ``rst_n`` alone.", "run ``freeze_resets``", "passed: bench of so18 and so20"
+   "SF3", "A freeze written after ``presetn`` can overtake the disabled word, and the
+   outcome for the counters was not given.", "medium", "Both outcomes are given as
+   free.", "none: ``freeze_resets`` writes no freeze right after ``presetn``", "not
+   tested"
+   "SF4", "The counter table's edge and the new count edge were two different edges under
+   one name.", "medium", "The table names the event edge, the freeze section the count
+   edge, and the snapshot rule is given once.", "runs ``freeze_reads`` and
+   ``freeze_mid_traffic``", "passed: bench of so18 and so20"
+   "SF5", "The reset statements of the specification left out the freeze, and the
+   determinism after E257 did not hold for frozen counters.", "medium", "Counter freeze 0
+   added to the core copy after ``rst_n``, and the counter values named as the exception.",
+   "run ``freeze_resets``", "passed: bench of so18 and so20"
+   "SF6", "The bounds on the frozen value were given three ways with different windows for
+   Ef.", "low", "One rule for Ef and a table by count edge.", "run
+   ``freeze_mid_traffic``", "passed: bench of so18 and so20"
+   "SF7", "'The ten values describe the same interval' overstated: a lookup can be counted
+   without its prediction.", "low", "The text says which events the values hold.",
+   "reading", "done"
+   "SF8", "Software that wrote bit [3] as 1 also reads it back as 1, which the
+   compatibility statement left out, and the release 1.0 column gave the reserved bits
+   wrongly.", "low", "Both mended.", "run ``freeze_compat``", "passed: bench of so18 and so20"
+   "SF9", "The counter sentences in the ``presetn`` paragraph broke its argument about
+   lookups.", "low", "Moved to a paragraph of their own.", "reading", "done"
+   "SF10", "The copies of the core copy register were not said to reset with it, and the
+   22 gated nets were not called a change from the plan.", "low", "Both stated in the
+   specification's section Release 1.3.", "``equiv`` of ``signoff/lvp_freeze.toml``",
+   "passed: ``equiv`` of so18 and so20"

@@ -474,3 +474,118 @@ of commit 8bc252e). The lookup latency on the workload is 7 cycles in every
 bank and slot, as in release 1.1. The worst hold at FF is +7.3 ps, on the
 ``lsu_st_addr`` inputs, against +9.0 ps in release 1.1; the ``lsu`` input group
 has 6.93 ps of hold at FF in flat timing, the least of any port group.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the counter freeze, CTRL bit [3], to the routed layout of
+release 1.2 in metal and vias alone (run fz9). The outline, the ports, their
+pins and order, every cell with its master and place, fillers included, and
+the ``clk`` tree are those of release 1.2. Two spare flops moved from ``clk``
+leaves to ``pclk`` leaves. The views of release 1.3, and its spare map, are
+kept in ``handoff/release_1.3/``, and ``make freeze-handoff`` builds them with
+the stream, netlist and parasitics in ``build/freeze/handoff``. The spare map
+of release 1.3 is that of release 1.2 less the 50 spares taken, 1,120 cells.
+
+The change took these spares, as the plan ``eco/freeze_plan.txt`` gives them:
+
+======= ==================== ======= =========================================================
+Cluster Instance             Cell    Function
+======= ==================== ======= =========================================================
+c19     ``spare_c19_and2``   AND2x2  counter 8 gate, u_cvu.store_valid[1] on net6002
+c19     ``spare_c19_flop_1`` SDFHx1  copy of the core copy for freeze branch 9
+c19     ``spare_c19_inv_1``  INVx1   freeze inverse of branch 9
+c19     ``spare_c19_oa21``   OA21x2  counter 8 gate, u_cvu.store_valid[1] on net2517
+c19     ``spare_c19_or2``    OR2x2   counter 8 gate, u_cvu.store_valid[0] on _008181_
+c25     ``spare_c25_inv_0``  INVx1   CTRL bit 3 data, first of a pair
+c25     ``spare_c25_inv_1``  INVx1   CTRL bit 3 data, second of a pair
+c28     ``spare_c28_ao21``   AO21x1  CTRL read of bit 3 blocked
+c28     ``spare_c28_ao32``   AO32x1  CTRL bit 3 write and reset
+c28     ``spare_c28_flop_0`` SDFHx1  copy of the core copy for freeze branch 2
+c28     ``spare_c28_flop_1`` SDFHx1  CTRL bit 3, u_apb.counter_freeze
+c28     ``spare_c28_inv_1``  INVx1   CTRL bit 3 value
+c28     ``spare_c28_oa21``   OA21x2  counter 9 gate, u_cvu.inserted on _010671_
+c28     ``spare_c28_or2``    OR2x2   counter 2 gate, u_lookup.count_lost[0] on _003965_
+c29     ``spare_c29_flop_1`` SDFHx1  copy of the core copy for freeze branch 8
+c29     ``spare_c29_or2``    OR2x2   counter 7 gate, u_cvu.result_hit[2] on _004230_
+c34     ``spare_c34_ao32``   AO32x1  held word bit 6 launch load
+c34     ``spare_c34_flop_0`` SDFHx1  copy of the core copy for freeze branch 3
+c34     ``spare_c34_oa21``   OA21x2  read data bit 3 product
+c34     ``spare_c34_or2``    OR2x2   counter 3 gate, u_train.count_written[0] on _003967_
+c36     ``spare_c36_ao21``   AO21x1  counter 1 gate, u_return.count_predictions[0] on _003963_
+c36     ``spare_c36_ao32``   AO32x1  counter 2 gate, u_lookup.count_lost[1] on _003966_
+c36     ``spare_c36_flop_0`` SDFHx1  held word bit 6, u_ctrl_sync.held_word[6]
+c36     ``spare_c36_flop_1`` SDFHx1  copy of the core copy for freeze branch 0
+c36     ``spare_c36_inv_1``  INVx1   held word bit 6 value
+c36     ``spare_c36_oa21``   OA21x2  counter 0 gate, u_lookup.count_lookups[1] on _003962_
+c36     ``spare_c36_or2``    OR2x2   counter 0 gate, u_lookup.count_lookups[0] on _003961_
+c38     ``spare_c38_ao21``   AO21x1  counter 6 gate, u_cvu.result_valid[0] on _004183_
+c38     ``spare_c38_flop_1`` SDFHx1  copy of the core copy for freeze branch 5
+c38     ``spare_c38_oa21``   OA21x2  counter 7 gate, u_cvu.result_hit[1] on _004229_
+c38     ``spare_c38_or2``    OR2x2   counter 7 gate, u_cvu.result_hit[0] on _004228_
+c40     ``spare_c40_ao21``   AO21x1  hold term of the copies
+c40     ``spare_c40_flop_0`` SDFHx1  copy of the core copy for freeze branch 4
+c40     ``spare_c40_flop_1`` SDFHx1  snapshot take, u_ctrl_sync.snapshot_take
+c40     ``spare_c40_inv_1``  INVx1   snapshot take, enable
+c40     ``spare_c40_oa21``   OA21x2  counter 5 gate, u_train.count_dropped[0] on _003971_
+c40     ``spare_c40_or2``    OR2x2   counter 3 gate, u_train.count_written[1] on _003968_
+c41     ``spare_c41_flop_1`` SDFHx1  copy of the core copy for freeze branch 6
+c41     ``spare_c41_or2``    OR2x2   counter 6 gate, u_cvu.result_valid[1] on _004184_
+c44     ``spare_c44_ao21``   AO21x1  counter 4 gate, u_train.count_merged[1] on _003970_
+c44     ``spare_c44_ao32``   AO32x1  counter 5 gate, u_train.count_dropped[1] on _003972_
+c44     ``spare_c44_buf``    BUFx4   capture of the far copies
+c44     ``spare_c44_flop_0`` SDFHx1  core copy, u_ctrl_sync.counter_freeze
+c44     ``spare_c44_flop_1`` SDFHx1  copy of the core copy for freeze branch 1
+c44     ``spare_c44_oa21``   OA21x2  counter 4 gate, u_train.count_merged[0] on _003969_
+c44     ``spare_c44_oai22``  OAI22x1 core copy capture and reset
+c44     ``spare_c44_or2``    OR2x2   counter 1 gate, u_return.count_predictions[1] on _003964_
+c46     ``spare_c46_flop_0`` SDFHx1  copy of the core copy for freeze branch 7
+c46     ``spare_c46_or2``    OR2x2   counter 6 gate, u_cvu.result_valid[2] on _004185_
+c55     ``spare_c55_oa21``   OA21x2  capture of the copies, the complement of the core copy's
+======= ==================== ======= =========================================================
+
+Only metal and via layers differ from the stream of release 1.2: M2 to M7 and
+V1 to V6 (``make freeze-layers``). M1, V0, M8, M9 and every base layer are
+unchanged.
+
+The chains are those of release 1.2 with 14 flops stitched in, each behind a
+flop of its own leaf. Chains 0 to 7 hold 1,291 to 1,297 flops and chain 8,
+on ``pclk``, holds 375 (``make freeze-chains``).
+
+The clock check on the extracted wires of the layout of run fz9 gives:
+
+====== ====== ============ ========= ============= ========= ==================
+Clock  Corner Registers    Mean (ps) Range (ps)    Skew (ps) Port offset (ps)
+====== ====== ============ ========= ============= ========= ==================
+clk    SS     10,466       280.4     254.9 - 296.2 41.3      25.4
+clk    FF     10,466       169.9     154.7 - 184.3 29.6      15.2
+pclk   SS     377          172.0     167.4 - 177.1 9.7       4.6
+pclk   FF     377          96.4      94.7 - 99.6   4.9       1.6
+====== ====== ============ ========= ============= ========= ==================
+
+The registers count the spare flops that remain on ``clk`` leaves. Every macro
+clock pin still leads the earliest register that launches into it, by 10.3 ps
+or more at FF and 16.5 ps or more at SS.
+
+The constraints of release 1.3 count the port budgets from these arrivals,
+measured on the layout of run fz9:
+
+======== ========================== =========================== ==============================================
+Corner   ``clk`` early / late (ps)  ``pclk`` early / late (ps)  Register nearest the ``clk`` mean
+======== ========================== =========================== ==============================================
+SS       259.20 / 301.66            157.38 / 186.78             ``u_train.queue_value[155]``
+TT       193.25 / 225.51            113.28 / 133.50             ``u_cvu.g_entry[15].u_entry.key[27]``
+FF       157.02 / 182.85            88.78 / 104.05              ``u_cvu.g_entry[17].u_entry.key[14]``
+======== ========================== =========================== ==============================================
+
+Through the views of release 1.3, the worst setup and hold slack of every port
+group agrees with flat timing of the layout of run fz9 within 1.50 ps at every
+corner and in both modes (``make freeze-abstract-check``, in the release target of commit 9727016). The
+lookup latency on the workload is 7 cycles in every bank and slot, as in
+release 1.2.
+
+Software that reads the counters as one set writes CTRL with bit [3] set,
+waits for the write to complete, reads the ten counters, and writes CTRL with
+bit [3] clear. Events whose count edges fall while the counters are frozen are
+not counted later, so a set of counters read this way lacks the events of the
+frozen interval.

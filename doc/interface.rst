@@ -513,9 +513,10 @@ the stride disable that CTRL holds.
 With the counter freeze set in CTRL, the counters count from 0 after the reset,
 as in release 1.2, until the core copy holds the word again. Let Ec be the
 first ``clk`` edge after E1 at which the loop carries the word to the core copy.
-It lies no later than 16 ``pclk`` cycles after E1, and so before E257, and it
-is free within that window. Events whose count edges come no later than Ec are
-counted, and later ones are dropped while the freeze stays set. A freeze
+Under the same conditions it lies no later than 16 ``pclk`` cycles after E1,
+and so before E257, and it is free within that window. Events whose count
+edges come no later than Ec are counted, and later ones are dropped while the
+freeze stays set. A freeze
 written while the APB side sees the core in reset, or a waiting write that the
 reset overtakes, completes without wait states and takes hold at Ec in the same
 way. Every counter read that completes with ``apb_pslverr`` 0 after the reset

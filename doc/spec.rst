@@ -761,7 +761,7 @@ the ECO. It also lacks the new flops' places in one ``clk`` chain and in the
 ``pclk`` chain, so that ``clk`` chain is one flop shorter and the ``pclk``
 chain two flops shorter. It does not store CTRL bit [2], so writes of it are
 ignored, reads return 0, and a stride-class hit predicts under the same rule as
-a last-class hit. The interface specification, section "Release 1.0", lists
+a last-class hit. The interface specification, section "Earlier releases", lists
 the differences seen at the ports.
 
 Release 1.3
@@ -821,3 +821,28 @@ copy, from the complement of its capture function with the core copy's own
 value in the hold term, and take the reset at the same edges as the core copy,
 so the seven bits still change at one edge.
 
+A planning step reads the layout of release 1.2 and writes every gate of the
+change on a named spare, every pin to move with the net it is on, and every
+net that changes. The layout change moves exactly those pins, routes exactly
+those nets with every other net held as it is, and fails on any other change.
+Its targets were counted from the plan before the first sign-off run.
+
+======================================= ============== =====================================================
+Target                                  Value          Count
+======================================= ============== =====================================================
+cells added, removed, moved or resized  0              the change takes spares of release 1.2 only
+nets rerouted                           exactly 135    50 new nets, 22 tie nets that lose pins, 4 clock
+                                                       leaves and 59 other nets whose pins change
+clock tree                              kept           but the two flops moved to ``pclk`` leaves
+layers that differ from release 1.2     metal and via  compared layer by layer in the streams
+setup and hold slack                    within 22.2 ps the sign-off record's tolerance, 2% of the period
+                                        of release 1.2
+drop and power                          within 2% of   the sign-off record's tolerance
+                                        release 1.2
+======================================= ============== =====================================================
+
+A database of release 1.2 lacks CTRL bit [3], the held word and core copy bits
+and the counters' gates, so writes of bit [3] are ignored, it reads 0 and the
+counters never stop. It takes the counter snapshot at the edge at which the
+core copy changes. The interface specification, section "Earlier releases",
+lists the differences seen at the ports.

@@ -2,11 +2,13 @@ Layout runs
 ===========
 
 Each run below was made on the working tree before it was committed, on
-2026-12-20, and eco4 to so17 on 2026-12-21. Setup slack is the worst at the slow corner and hold slack the
+2026-12-20, eco4 to so18 on 2026-12-21, and so19 and so20 on 2026-12-21
+and 2026-12-22. Setup slack is the worst at the slow corner and hold slack the
 worst at the fast corner, as the flow's own reports give them at the last
 stage reached (placement estimates at the tree, global routes at global
 routing, extracted wires after detailed routing). No run had a failing
-endpoint, so every total negative slack was 0. Overflow counts the tracks
+endpoint but fz1 and fz2, so every other total negative slack was 0; that
+of fz1 and fz2 was not recorded. Overflow counts the tracks
 over the adjusted capacity, the most that global routing reported in the run
 (before or after its repairs). Runs so1 to so4 are the sign-off command's,
 and their slacks are its own.
@@ -77,6 +79,18 @@ so14    grid only, sp1          --         --     --         --        grid pass
 so15    lvp_spare recorded      +115.1     0      +7.3       --        routing 0, DRC 0, faults failed  cells 8,560 um2, 52.8 %    d91650c
 so16    lvp_spare recorded      +115.1     0      +7.3       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    8bc252e
 so17    release, lvp_spare      +115.1     0      +7.3       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    8bc252e
+fz1     freeze on sp1           -26.2      --     -4.8       --        router 0                         54,231 cells               uncommitted plan
+fz2     freeze on sp1           -27.7      --     +8.9       --        router 0                         54,231 cells               uncommitted plan
+fz3     freeze on sp1           +28.5      0      +8.9       --        router 0                         54,231 cells               uncommitted plan
+fz4     freeze on sp1           +78.8      0      +8.9       --        router 0                         54,231 cells               uncommitted plan
+fz5     freeze on sp1           +91.2      0      +8.9       --        router 0                         54,231 cells               uncommitted plan
+fz6     freeze on sp1           +84.9      0      +8.9       --        router 0                         54,231 cells               uncommitted plan
+fz7     freeze on sp1           +92.4      0      +8.9       --        router 0                         54,231 cells               uncommitted plan
+fz8     freeze on sp1           +98.7      0      +8.9       --        router 0                         54,231 cells               uncommitted plan
+fz9     freeze on sp1           +97.8      0      +8.9       --        router 0                         54,231 cells               c098a35
+so18    sign-off of fz9         +105.8     0      +7.2       --        rebuilt and record failed        cells 8,560 um2, 52.8 %    546e2e0
+so19    lvp_freeze recorded     +105.8     0      +7.2       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    9727016
+so20    release, lvp_freeze     +105.8     0      +7.2       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    9727016
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -131,4 +145,6 @@ Record                         Runs
 ``release_1.1.rst``            so9 to so12: the release of release 1.1
 ``sp1_spares.rst``             sp1, so13 to so15: the spare cells of release 1.2
 ``release_1.2.rst``            so16 and so17: the release of release 1.2
+``fz9_freeze.rst``             fz1 to fz9, so18: the counter freeze of release 1.3
+``release_1.3.rst``            so19 and so20: the release of release 1.3
 =============================  ====================================================

@@ -39,6 +39,26 @@ lvp_eco,setup_slack_ns,0.115079
 lvp_eco,synth_cells,45433
 lvp_eco,timed_endpoints,45628
 lvp_eco,wire_length_um,597007
+lvp_freeze,bench_cvu_searches_per_cycle,5
+lvp_freeze,bench_lookup_latency_max,7
+lvp_freeze,bench_lookup_latency_min,7
+lvp_freeze,bench_predictions_per_cycle,3
+lvp_freeze,bench_sustained_from_ns,701
+lvp_freeze,bench_sustained_to_ns,1669.8
+lvp_freeze,cell_area_um2,8559.71
+lvp_freeze,core_area_um2,32843.7
+lvp_freeze,die_area_um2,34451.5
+lvp_freeze,excepted_endpoints,1376
+lvp_freeze,exceptions,10
+lvp_freeze,hold_slack_ns,0.007165
+lvp_freeze,lookup_latency_spread,0
+lvp_freeze,max_delays_ns,1.111
+lvp_freeze,period_ns,1.111
+lvp_freeze,power_mw,35.3083
+lvp_freeze,setup_slack_ns,0.105792
+lvp_freeze,synth_cells,45344
+lvp_freeze,timed_endpoints,45684
+lvp_freeze,wire_length_um,599951
 lvp_spare,bench_cvu_searches_per_cycle,5
 lvp_spare,bench_lookup_latency_max,7
 lvp_spare,bench_lookup_latency_min,7
