@@ -5,6 +5,8 @@ OPENROAD := $(shell command -v openroad)
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_CONFIG := flow/config.mk
+# the files that a configuration reads, for the stages' stamps
+FLOW_CONFIG_FILES := $(FLOW_CONFIG)
 FLOW_THREADS ?= 8
 # the sizing parameter is set once, in the RTL
 CVU_ENTRIES := $(shell sed -n 's/.*parameter int CVU_ENTRIES = \([0-9]*\).*/\1/p' rtl/lvp.sv)
@@ -21,6 +23,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FLOW_SDC := constraints/lvp_flow.sdc
+FUNC_SDC := constraints/lvp_func.sdc
 
 SYNTH_DIR := build/synth
 FLOW_WORK := build/flow
@@ -32,7 +35,7 @@ tool_versions := $(shell $(GATESYN) --version 2>/dev/null; $(LAYPNR) --version 2
 
 # synthesis
 
-$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(FLOW_CONFIG),CVU_ENTRIES=$(CVU_ENTRIES) $(tool_versions)))
+$(eval $(call content_stamp,synth,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl $(FLOW_CONFIG_FILES),CVU_ENTRIES=$(CVU_ENTRIES) $(tool_versions)))
 
 $(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMP_DIR)/synth.sha256
 	@test -n "$(GATESYN)" || { echo "synthesis tool gatesyn not found"; exit 1; }
@@ -41,7 +44,7 @@ $(SYNTH_DIR)/$(DESIGN_NAME).v: $(STAMP_DIR)/synth.sha256
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_RESULTS_DIR=$(abspath $(SYNTH_DIR)) NUM_CORES=$(FLOW_THREADS) \
 	MACRO_NAMES="$(MACRO_NAMES)" DONT_USE_CELLS="$(DONT_USE_CELLS)" DESIGN_NAME=$(DESIGN_NAME) \
 	DESIGN_PARAMETERS="CVU_ENTRIES=$(CVU_ENTRIES)" VERILOG_FILES="$(abspath $(RTL_FILES))" \
-	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) $(if $(SDC_SHARED_DIR),SDC_SHARED_DIR=$(abspath $(SDC_SHARED_DIR))) \
 	$(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E "FLOW-04[0-6]" $(SYNTH_DIR)/synth.log
 
@@ -56,7 +59,7 @@ write_def = STAGE_ODB=$(FLOW_RESULTS)/$(1).odb STAGE_DEF=$(FLOW_RESULTS)/$(1).de
 
 # stage, inputs, stage before
 define flow_stage
-$$(eval $$(call content_stamp,$(1),$(STAMP_DIR)/$(3).sha256 $(FLOW_CONFIG) $(2),$(tool_versions)))
+$$(eval $$(call content_stamp,$(1),$(STAMP_DIR)/$(3).sha256 $(FLOW_CONFIG_FILES) $(2),$(tool_versions)))
 $(STAMP_DIR)/$(1).sha256: $(STAMP_DIR)/$(3).sha256
 
 $(FLOW_RESULTS)/$(1).odb: $(STAMP_DIR)/$(1).sha256 | $(FLOW_RESULTS)/$(3).odb
@@ -71,7 +74,7 @@ endef
 # The flow copies the netlist and reads the constraints from its results
 # folder. The constraints find their shared part beside themselves, so the
 # flow reads them where they lie.
-$(eval $(call content_stamp,1_synth,$(STAMP_DIR)/synth.sha256 $(FLOW_CONFIG) $(SDC_FILES) flow/sdc_check.tcl flow/layer_rc.tcl,$(tool_versions)))
+$(eval $(call content_stamp,1_synth,$(STAMP_DIR)/synth.sha256 $(FLOW_CONFIG_FILES) $(SDC_FILES) flow/sdc_check.tcl flow/layer_rc.tcl,$(tool_versions)))
 $(STAMP_DIR)/1_synth.sha256: $(STAMP_DIR)/synth.sha256
 
 $(FLOW_RESULTS)/1_synth.odb: $(STAMP_DIR)/1_synth.sha256 | $(SYNTH_DIR)/$(DESIGN_NAME).v
@@ -103,7 +106,7 @@ $(STAMP_DIR)/func_timing.sha256: $(STAMP_DIR)/3_5_place_dp.sha256
 
 $(FLOW_REPORTS)/3_5_func_summary.txt: $(STAMP_DIR)/func_timing.sha256 | $(FLOW_RESULTS)/3_5_place_dp.odb
 	$(ORFS) run RUN_SCRIPT=$(abspath flow/func_timing.tcl) RUN_LOG_NAME_STEM=3_5_func_timing \
-	  FUNC_SDC=$(abspath constraints/lvp_func.sdc) > /dev/null
+	  FUNC_SDC=$(abspath $(FUNC_SDC)) > /dev/null
 	grep -E "^(worst slack|tns)" $(FLOW_LOGS)/3_5_func_timing.log
 
 .PHONY: func_timing
@@ -118,7 +121,8 @@ $(FLOW_RESULTS)/4_1_cts.odb: | $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/4_1_cts.odb
 	$(ORFS) do-4_cts
 
-$(eval $(call flow_stage,5_1_grt,flow/global_route.tcl flow/global_route_checks.tcl flow/stage_timing.tcl tools/hold_repair.tcl,4_1_cts))
+# FLOW_GRT_INPUTS: files that a configuration's own global route hook reads
+$(eval $(call flow_stage,5_1_grt,flow/global_route.tcl flow/global_route_checks.tcl flow/stage_timing.tcl tools/hold_repair.tcl $(FLOW_GRT_INPUTS),4_1_cts))
 $(FLOW_RESULTS)/5_1_grt.odb: | $(FLOW_RESULTS)/4_cts.odb
 $(eval $(call flow_stage,5_2_route,,5_1_grt))
 $(eval $(call flow_stage,5_3_fillcell,,5_2_route))
@@ -130,7 +134,7 @@ $(FLOW_RESULTS)/6_1_fill.odb: | $(FLOW_RESULTS)/5_route.odb
 # The final report writes the final database, netlist and DEF. The DEF is
 # written again from the database, with the keep-out's routing obstructions
 # that the report leaves out.
-$(eval $(call content_stamp,6_final,$(STAMP_DIR)/6_1_fill.sha256 $(FLOW_CONFIG) flow/final_report.tcl flow/stage_timing.tcl,$(tool_versions)))
+$(eval $(call content_stamp,6_final,$(STAMP_DIR)/6_1_fill.sha256 $(FLOW_CONFIG_FILES) flow/final_report.tcl flow/stage_timing.tcl,$(tool_versions)))
 $(STAMP_DIR)/6_final.sha256: $(STAMP_DIR)/6_1_fill.sha256
 
 $(FLOW_RESULTS)/6_final.odb: $(STAMP_DIR)/6_final.sha256 | $(FLOW_RESULTS)/6_1_fill.odb

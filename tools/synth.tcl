@@ -45,7 +45,12 @@ set_design_rules -same_polarity
 link_design
 set_dont_touch [get_cells -hierarchical *.u_icg]
 
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+# the grade's constraints read their shared part from the folder above them
+if {[info exists ::env(SDC_SHARED_DIR)]} {
+  read_sdc -read_dir /opt/signoff -read_dir $::env(SDC_SHARED_DIR) $::env(SDC_FILE)
+} else {
+  read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+}
 
 synthesize -stages $results/stages
 
