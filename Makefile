@@ -26,6 +26,8 @@ include eco/spare.mk
 include tools/spare.mk
 include eco/freeze.mk
 include tools/freeze.mk
+include scripts/grade.mk
+include tools/rtl_proof.mk
 include scripts/leakage.mk
 include scripts/checks.mk
 

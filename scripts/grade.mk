@@ -1,0 +1,82 @@
+# Release 2.0, the 1.0 GHz grade: the RTL of release 1.3, with the grade's
+# own bench patch and timing patch where they exist, laid out anew with the
+# grade's constraints and settings in a build folder of its own. The stages
+# are those of the release 1.0 flow, run by a second make with the grade's
+# settings, so that no setting of the older releases changes.
+
+GRADE_DIR := build/grade
+GRADE_SRC := $(GRADE_DIR)/src
+GRADE_PATCHES := $(FREEZE_PATCHES) $(wildcard eco/grade_tb.patch eco/grade_rtl.patch)
+GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
+GRADE_CONFIG := flow/grade/config.mk
+GRADE_DESIGN := flow/grade/design.json
+GRADE_RESULTS = $(GRADE_DIR)/flow/results/$(PLATFORM)/$(DESIGN_NAME)/base
+GRADE_LOGS = $(GRADE_DIR)/flow/logs/$(PLATFORM)/$(DESIGN_NAME)/base
+GRADE_REPORTS = $(GRADE_DIR)/flow/reports/$(PLATFORM)/$(DESIGN_NAME)/base
+GRADE_PLACED_DEF = $(GRADE_RESULTS)/3_5_place_dp.def
+GRADE_SPARE_PLAN := $(GRADE_DIR)/spare/plan.txt
+
+$(eval $(call content_stamp,grade_src,$(RTL_FILES) $(wildcard tb/*.sv tb/models/*.v) $(GRADE_PATCHES),))
+
+$(GRADE_SRC)/applied: $(STAMP_DIR)/grade_src.sha256
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC)
+	cp -r rtl tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do test -s $$patch || continue; \
+	  patch -d $(GRADE_SRC) -p1 --quiet --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+GRADE_SETTINGS = FLOW_CONFIG=$(GRADE_CONFIG) FLOW_CONFIG_FILES="$(FLOW_CONFIG) $(GRADE_CONFIG)" \
+  FLOW_WORK=$(GRADE_DIR)/flow SYNTH_DIR=$(GRADE_DIR)/synth STAMP_DIR=$(GRADE_DIR)/stamps \
+  RTL_FILES="$(GRADE_RTL)" SDC_FILES="constraints/lvp_common.sdc $(sort $(wildcard constraints/grade/lvp_*.sdc))" \
+  FLOW_SDC=constraints/grade/lvp_flow.sdc FUNC_SDC=constraints/grade/lvp_func.sdc SDC_SHARED_DIR=constraints \
+  FLOW_GRT_INPUTS="$(GRADE_SPARE_PLAN) flow/grade/spares.tcl"
+GRADE_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(GRADE_SETTINGS)
+
+# The spare clusters are planned on the free sites of the clock tree's
+# database, and the grade's global route hook places them before routing.
+ifeq ($(FLOW_CONFIG),$(GRADE_CONFIG))
+$(eval $(call content_stamp,grade_spare_plan,$(GRADE_RESULTS)/4_1_cts.def scripts/spare_plan.py,))
+$(STAMP_DIR)/grade_spare_plan.sha256: | $(GRADE_RESULTS)/4_1_cts.odb
+$(STAMP_DIR)/5_1_grt.sha256: | $(GRADE_SPARE_PLAN)
+
+$(GRADE_SPARE_PLAN): $(STAMP_DIR)/grade_spare_plan.sha256
+	mkdir -p $(dir $@)
+	python3 scripts/spare_plan.py --def $(GRADE_RESULTS)/4_1_cts.def $(addprefix --lef ,$(SPARE_LEFS)) --output $@ \
+	  | tee $(dir $@)plan_summary.txt; exit $${PIPESTATUS[0]}
+endif
+
+.PHONY: grade-src grade-synth grade-floorplan grade-place grade-cts grade-grt grade-route grade-final grade-early grade-bench
+
+grade-src: $(GRADE_SRC)/applied
+
+grade-synth: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) synth
+
+grade-floorplan: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) floorplan
+
+grade-place: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) place
+
+grade-cts: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) cts
+
+grade-grt: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) grt
+
+grade-route: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) route
+
+grade-final: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) final
+
+# constraints, floorplan and taps of the placed grade
+grade-early: grade-place
+	signoff run signoff/lvp_1g.toml -j $(FLOW_THREADS) --early $(GRADE_PLACED_DEF) --out $(GRADE_DIR)/signoff-early
+
+# every bench run of release 1.3 and the grade's own, at the grade's period
+grade-bench: $(GRADE_SRC)/applied
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench SIM_DESIGN=$(GRADE_DESIGN) \
+	  SIM_BUILD=$(GRADE_DIR)/tb SIM_PERIOD=1.0
