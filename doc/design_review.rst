@@ -435,3 +435,160 @@ was final. Ten findings were made, and the text was mended for each.
    22 gated nets were not called a change from the plan.", "low", "Both stated in the
    specification's section Release 1.3.", "``equiv`` of ``signoff/lvp_freeze.toml``",
    "passed: ``equiv`` of so18 and so20"
+
+Review of the speed grade plan (release 2.0)
+--------------------------------------------
+
+The plan of release 2.0, the block laid out anew for a 1.0 GHz core clock with
+the function and footprint of release 1.3 (specification, section "Release
+2.0"), and its locked limits were reviewed by reading, against the
+requirements, the plan, the locked testbench and counters, and the sign-off
+command's own notes. Five faults were shown, and the plan and limits carry a
+fix for each. None of the covering checks has run on the grade yet.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 5, 38, 8, 30, 14, 5
+
+   "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   "G1", "A timing patch rewrites a counter's ripple carry as carry-select and loses
+   the carry into bit 24. At no more than three events a cycle, bit 24 is first reached
+   after about 5.6 million cycles, beyond every bench run. Mutants are drawn over the whole
+   design, and equivalence compares the netlist with the same faulty RTL, so the grade
+   signs off with counters that differ from those of release 1.3.", "high", "A timing
+   patch adds, removes and moves no register, and each change is recorded with the path
+   that called for it. The grade's RTL is proved equivalent to that of release 1.3 with
+   registers matched by name, in CI and in ``make signoff``. A path that needs a register
+   moved goes back to the plan.", "RTL proof (``make rtl-proof``), seen to fail on the
+   planted patch ``tests/grade_proof/upper_carry.patch`` (``make
+   rtl-proof-fault``)", "open"
+   "G2", "``make signoff`` built only the grade. A setting of the grade put into a script
+   that release 1.0 shares (the period, a tile, spare insertion in the main flow) moves the
+   database of release 1.0, so the frozen check of release 1.1 and the spare map of release
+   1.3 no longer match, and nothing that ``make signoff`` runs shows it.", "high", "``make
+   signoff`` builds releases 1.0 to 1.3 and the grade from one clean checkout, the two
+   chains side by side, and signs off both ``lvp_freeze`` and ``lvp_1g``. The grade's
+   settings stay in files and variables of its own. CI runs lock, design and bench for
+   both products, and the grade's flow through placement with early sign-off.", "release
+   run of ``make signoff`` with the byte-for-byte checks of releases 1.0 to 1.3; the
+   grade's own files (``flow/grade/``, ``constraints/grade/``); CI's steps for both
+   products", "open"
+   "G3", "The plan compared stream, netlist and parasitics by ``[[rebuilt]]``, which
+   needs them committed, though they are kept out of the repository, and fails on their
+   write dates at every rebuild.", "medium", "``[[rebuilt]]`` compares the committed text
+   views (LEF, Liberty at SS, TT and FF, constraints, spare map). The stream, netlist and
+   parasitics are built by make, judged by the sign-off's own checks and recorded by
+   SHA-256 in the release record.", "``rebuilt`` check of ``lvp_1g``; SHA-256 sums in the
+   release record", "open"
+   "G4", "The die stays that of release 1.3 while the cell area grows by 5 to 10%
+   (upsizing for a period 10% shorter, hold buffers, some 1,120 spares from the first
+   layout), so utilisation comes to about 54.7 to 56.0%, and a check that holds 53% again
+   either fails or is loosened.", "medium", "53% sized the outline at RTL freeze and is
+   not applied again. The grade's utilisation is reported against it, with the growth of
+   cell area over release 1.3 counted by cause, and every bank channel keeps free room
+   after the clock tree.", "utilisation and floorplan checks of the grade; its run record
+   with the growth by cause", "open"
+   "G5", "Only the die area was locked. A die of 220.4 x 156.3 um (34,449 um2) with its
+   pins moved passes every locked limit, the planned LEF comparison repeats what the frozen
+   check does, and the risk table let the grid change, which could move the supply
+   pins.", "medium", "Die width and height are locked goals (219.618 x 156.870 um).
+   ``lvp_1g`` keeps outline, ports, pins and pin order frozen against the routed layout of
+   release 1.3. The LEF comparison is dropped, and a change of the grid stays inside the
+   supply pins of release 1.3.", "goals ``die_width_um`` and ``die_height_um``; ``frozen``
+   check of ``lvp_1g`` against ``build/freeze/lvp.def``", "open"
+
+The review found these sound:
+
+- the miss of the unchanged netlist at 1,000 ps, about 5 ps
+- the share of the port paths inside the block, 367 ps in and 467 ps out
+- the macro power of 1.67 and 1.0 mW for the drop analysis
+- the die area within its locked goal
+- the clocks of the locked testbench, which follow the period of the design
+  description
+
+The locked ceiling of 100,000 cells, twice the estimate as for every level, was
+noted and not counted.
+
+Review of the release 2.0 specification
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification of the grade (specification, section "Release 2.0", and the
+interface specification, section "Release 2.0") was read with only the
+requirements and the plan's section on the grade beside it. The findings below
+were made. Where the fix is a statement, the specification carries it, and the
+checks that cover the findings have not run yet.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 5, 38, 8, 30, 14, 5
+
+   "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   "GS1", "The port budgets give no figure for ``scan_in[7:0]`` and ``scan_out[7:0]``
+   in ``func``, which the constraints hold to half the core period, nor for ``rst_n`` and
+   ``presetn``, bounded to one core period. Told only that scan keeps its values, a reader
+   of the grade's text takes 5 ns, or 556 ps from release 1.3, against the grade's 500 ps,
+   and cannot tell whether the resets' bound follows the core period.", "medium", "The grade's
+   port table gives 500 ps for the ``clk`` scan ports in ``func``, and both documents give
+   the resets' bound of 1,000 ps. The interface specification lists the delays that the
+   block assumes at every port group. Mended in both documents.", "sign-off timing and
+   constraints checks of ``lvp_1g`` in ``func``", "open"
+   "GS2", "The drop analysis was to carry at least 1.67 mW on each value macro, but the
+   amount added was not said to be derived again. Release 1.0 adds 0.6 mW to every
+   value macro, the least of which drew 0.944 mW in sign-off run so4. That macro draws
+   about 1.05 mW at 1.0 GHz, so the same amount in ``lvp_1g`` leaves it at about 1.65 mW,
+   and no check compares a macro's load with 1.67 mW.", "medium", "The amount for each kind is the figure less
+   the least Liberty figure of that kind on the grade's own workload, rounded up to 0.1 mW,
+   and the record of the grade's first sign-off run gives both. Mended in the
+   specification.", "drop analysis of ``lvp_1g``; the power report in that run's
+   record", "open"
+   "GS3", "Routing was to start when placed timing is 'within 5% of the period', which
+   reads as a worst slack of at least -50 ps or of at least +50 ps, at a corner and with
+   derates not named.", "low", "Worst setup slack at placement, at SS with on-chip
+   variation and uncertainty, of -50 ps or better, and no overflow in global routing.
+   Mended in the specification.", "placement timing in the records of the grade's layout
+   runs", "open"
+   "GS4", "Every bank channel was to keep 'free rows' after the clock tree, with no
+   measure, so no check can fail it. A channel with one free site passes, and the hold
+   repair of its 118 macro inputs then has no room.", "medium", "After the clock tree,
+   each channel keeps free sites for one hold buffer on each of its bank's 118 macro
+   inputs, and the free area of each channel is reported. Mended in the
+   specification.", "floorplan check of the grade, to be seen to fail on a channel filled
+   by a planted blockage", "open"
+   "GS5", "The growth over release 1.3 was to be counted by cause (upsizing, buffers,
+   hold buffers, spares), from no stated baseline. Release 1.3 holds 1,170 spare cells, 50
+   of them taken as the freeze's logic, which the grade synthesises. Counted by instance
+   name, the spares seem not to grow and the function seems to grow by the freeze, and a
+   cell of no cause is silently left out.", "medium", "Five classes, each read from the
+   routed layouts of both releases: function logic (the 50 taken spares of release 1.3
+   included), repair buffers, clock tree, hold buffers, spares not taken. The growth is
+   given in um2 and in points, the classes add up to the whole difference, and a cell in
+   no class fails the report. Mended in the specification.", "utilisation check of the
+   grade; its run record", "open"
+   "GS6", "The plan keeps the placed cells 'near the size of release 1.2 (about 54,000
+   with spares)', while its review projects a cell area 5 to 10% larger. A count of 58,000
+   passes the one and fails the other, and 'near' has no bound.", "low", "The count has no
+   target beyond the locked ceiling of 100,000 cells and is reported with the growth by
+   class. Mended in the specification.", "cell count in the sign-off report of
+   ``lvp_1g``", "open"
+   "GS7", "The supply pins were to be those of release 1.3, and the LEF was to differ
+   from that of release 1.3 in obstructions at most, yet no check is named for either.
+   The frozen check's ``pins`` item compares the shapes of the ports, and the sign-off's
+   notes do not say that it takes in the supply pins. A change of the grid that moves one
+   M9 VDD strap could pass every check.", "medium", "Move one M9 VDD strap on a copy of
+   the grade's layout and run the frozen check of ``lvp_1g``. If it does not fail, the
+   grade's hand-off check compares the supply pins of its LEF with those of release 1.3
+   and fails on any difference. Not mended: it needs that trial first.", "the planted
+   strap move", "open"
+   "GS8", "Synthesised from the RTL of release 1.3, the freeze may again reach the start
+   of the counters' carry chains from one core copy register, the case that cost release
+   1.3 86.6 ps of slack until it made ten copies of that register. A timing patch that
+   writes such copies into the RTL adds registers, against the rule, and the proof finds
+   registers that match no name.", "low", "A copy of a register for its load or distance
+   is made by the flow, which equivalence takes as a cloned register, and never by a
+   timing patch. Mended in the specification.", "RTL proof; equivalence of the grade's
+   netlist with its RTL", "open"
+   "GS9", "Each change of a timing patch was to come 'with the path that called for it',
+   in no stated form, so a change whose path never failed cannot be told from one that
+   was needed.", "low", "The record gives for each change the start and end points of its
+   path and the path's setup slack at placement before and after the change. Mended in
+   the specification.", "reading of the grade's timing record", "open"

@@ -6,7 +6,9 @@ This document gives what the core and the APB master see at the ports of
 the outcome wherever requests meet on one bank, row, entry or register. The
 fields, encodings and update rules it refers to are defined in the Denpasar-LVP
 specification. It describes release 1.3. The earlier releases differ only in
-CTRL bits [2] and [3], as the section "Earlier releases" gives.
+CTRL bits [2] and [3], as the section "Earlier releases" gives, and release
+2.0, the 1.0 GHz grade, only in the period of ``clk``, as the section "Release
+2.0" gives.
 
 Conventions
 -----------
@@ -608,3 +610,62 @@ counters            count every event             as release 1.0                
                                                                                 else unchanged
 core copy           five bits                     six bits, changing together   seven bits, changing together
 =================== ============================= ============================= =============================
+
+Release 2.0
+-----------
+
+Release 2.0 is the block laid out anew for a core clock of 1.0 GHz. At the
+ports it is release 1.3: every port, register, cycle count and ordering rule of
+this document holds unchanged, and only the period of ``clk`` in ``func``
+differs. Rules that relate ``clk`` and ``pclk`` edges hold as written, with ten
+``clk`` cycles to a ``pclk`` cycle in place of nine. Under the conditions of
+"``rst_n`` alone", the control word still reaches the core copy within 16
+``pclk`` cycles of E1 (160 ns), before E257 (256 ns after E1).
+
+The grade drops into the slot of release 1.3. Its die (219.618 x 156.870 um),
+its pins with their names, layers, shapes, places and order, its supply pins
+and the monitor keep-out are those of release 1.3, so its LEF differs from that
+of release 1.3 in obstructions at most.
+
+========= ========= =========== =======================================
+Clock     Period    Mode        Use
+========= ========= =========== =======================================
+``clk``   1.000 ns  ``func``    core clock, 1.0 GHz
+``clk``   10 ns     ``shift``   scan shift, 100 MHz
+``pclk``  10 ns     both        APB clock, asynchronous to ``clk``
+========= ========= =========== =======================================
+
+The block assumes the following delays outside it, counted from the mean clock
+arrival at its registers. Those of the core's ports stay in picoseconds as in
+release 1.3, and those given as half a period follow the period. Every minimum
+delay is 0.
+
+=================================== ======== =========== ============
+Ports                               Clock    Input (ps)  Output (ps)
+=================================== ======== =========== ============
+``disp_``                           ``clk``  445
+``wb_``                             ``clk``  555
+``lsu_``                            ``clk``  600
+``ren_``, ``ren_cvu_`` included     ``clk``              500
+``scan_in[7:0]``, ``scan_out[7:0]`` ``clk``  500         500
+``apb_``                            ``pclk`` 5,000       5,000
+``scan_in[8]``, ``scan_out[8]``     ``pclk`` 5,000       5,000
+every port in ``shift``             both     5,000       5,000
+=================================== ======== =========== ============
+
+``scan_en`` is held at 0 in ``func`` and at 1 in ``shift`` by case analysis, so
+it carries no timing. The assertion of ``rst_n`` and ``presetn`` is bounded to
+1,000 ps at their synchronisers, and the crossings between ``clk`` and
+``pclk`` to 1.000 ns inside the block. The core treats the two clocks as
+asynchronous, as for release 1.3.
+
+The integrator changes nothing in the slot: the floorplan, the pin access, the
+power connection and the monitor stay as for release 1.3. The changes are
+these:
+
+- the period of ``clk`` in the top's functional constraints, 1.000 ns
+- the hand-off views, which are those of release 2.0 (LEF, Liberty at SS, TT
+  and FF, constraints at 1.0 GHz, spare map, stream, netlist and parasitics),
+  kept apart from those of release 1.3, whose arcs do not time the grade
+- the sign-off configuration that the grade's results come from, ``lvp_1g`` in
+  place of ``lvp_freeze``

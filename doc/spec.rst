@@ -4,7 +4,8 @@ Denpasar-LVP specification
 Denpasar-LVP is the load value predictor and constant verification unit (CVU)
 of one server core. Each of the 64 cores of the processor holds one copy. The
 block is one flat level, ``lvp``, built in ASAP7 for a 900 MHz core clock, with
-16 SRAM macros and about 50,000 placed cells.
+16 SRAM macros and about 50,000 placed cells. Release 2.0 is the same function
+laid out anew for a 1.0 GHz core clock, as section "Release 2.0" gives.
 
 Every interface is a valid-qualified pipeline without back-pressure, so the
 block does not stall the core. Predictions are advisory. A request that cannot be
@@ -846,3 +847,315 @@ and the counters' gates, so writes of bit [3] are ignored, it reads 0 and the
 counters never stop. It takes the counter snapshot at the edge at which the
 core copy changes. The interface specification, section "Earlier releases",
 lists the differences seen at the ports.
+
+Release 2.0
+-----------
+
+Release 2.0 is a second speed grade of the block, for a core clock of 1.0 GHz
+(1,000 ps). Its function is that of release 1.3: the same RTL, the same
+behaviour in every cycle, a lookup latency of seven cycles in every bank and
+slot, and three predictions and five CVU searches a cycle. It is implemented
+anew from the RTL, through synthesis, floorplan, placement, clock tree,
+routing and repair as release 1.0 was, so it has base masks of its own. It
+keeps the die, pins, supply pins and monitor keep-out of release 1.3 and fits
+the same slot of the core's floorplan. Both products ship. Releases 1.0 to 1.3
+stay as released at 900 MHz, and their scripts and settings do not change.
+
+Release 1.3 closes with +105.8 ps of setup slack at SS at 1,111 ps, so its
+netlist would miss by about 5 ps at 1,000 ps. Its paths are therefore
+synthesised, placed and repaired again for the shorter period.
+
+================================ ==========================================================
+Kept from release 1.3            Release 2.0
+================================ ==========================================================
+RTL                              that of release 1.3, or changed by timing patches proved
+                                 equivalent to it (see "Timing patches" below)
+behaviour at the ports           that of release 1.3, cycle by cycle, under every rule of
+                                 the interface specification
+lookup latency                   7 cycles in every bank and slot
+throughput                       3 predictions and 5 CVU searches a cycle
+registers                        those of release 1.3, with their names and next-state
+                                 functions
+die                              219.618 x 156.870 um, core 215.298 x 152.550 um
+pins                             names, layers, shapes, places and order of release 1.3
+supply pins                      the M9 straps of VDD and VSS of release 1.3
+monitor keep-out                 (133.692, 54.435) to (157.692, 78.435) um in die
+                                 coordinates
+layers                           signals on M1 to M7, the grid on M8 and M9
+Vt mix                           SLVT at most 35% of cells
+scan                             eight chains on ``clk`` and one on ``pclk``
+spares                           the cluster kinds and reach of release 1.2
+================================ ==========================================================
+
+================================ ==========================================================
+New in release 2.0               Release 2.0
+================================ ==========================================================
+``clk`` period in ``func``       1,000 ps
+base masks                       new
+cell placement and sizes         from synthesis and repair at 1,000 ps
+clock tree                       built again to the plan of release 1.0
+spare places                     placed again to the plan of release 1.2
+utilisation                      an outcome, reported against the 53% that sized the
+                                 outline, with the growth counted by cause
+================================ ==========================================================
+
+The macros keep the tiles and orientations of release 1.3. A tile moves only
+where the worst paths of a placed run show that the floorplan, not the logic,
+sets them, and the record of that run then gives the paths. The pins never
+move.
+
+Clocks and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+========= ========= =========== =======================================
+Clock     Period    Mode        Use
+========= ========= =========== =======================================
+``clk``   1.000 ns  ``func``    core clock, 1.0 GHz
+``clk``   10 ns     ``shift``   scan shift, 100 MHz
+``pclk``  10 ns     both        APB clock, asynchronous to ``clk``
+========= ========= =========== =======================================
+
+Only the period of ``clk`` in ``func`` changes. Setup uncertainty stays 33 ps
+and hold uncertainty 8 ps in every mode. Setup is signed off at SS (0.63 V,
+100 C), and hold at SS and FF, with 5% on-chip variation. Every bound of one
+core period becomes 1.000 ns in both modes. These are the maximum delay of the
+crossings between ``clk`` and ``pclk``, and that of ``rst_n`` and ``presetn``
+to their synchronisers. The data of a crossing is held stable for at least two edges of
+the receiving clock, so 1.000 ns still leaves it settled.
+
+Timing budgets at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register-to-register path in ``func`` at SS has the following budget, derived
+as in section "Timing budgets".
+
+=========================================================== =========== ===========
+Item                                                        900 MHz, ps 1.0 GHz, ps
+=========================================================== =========== ===========
+period                                                      1,111       1,000
+setup uncertainty                                           -33         -33
+setup of the capturing scan flop (SDFHx1, LVT, SS)          about -30   about -30
+5% of the uncommon clock latency, up to 150 ps each side    -15         -15
+left for the launch path, which carries the 5% late derate  1,033       922
+nominal launch path, divided by 1.05                        984         878
+clock to output of the launching flop (SDFHx1, LVT, SS)     about -90   about -90
+logic and wire per cycle                                    about 894   about 788
+=========================================================== =========== ===========
+
+A cycle now holds about 22 gate stages of 35 ps, three fewer than at 900 MHz.
+Against the 878 ps nominal launch path, the cycle estimates of section "Timing
+budgets" leave 233 ps in C1, 248 ps in T1 and 403 ps in L5. They leave out the
+counters, whose carry chains are among the worst paths of release 1.3. The
+paths expected to set the period are the counters' 32-bit carry chains (some 750 ps at SS in
+release 1.3, built as ripple adders because nothing asked for more), the macro
+access from L3 to L4 (240 ps with the derate) and the L5 return after it, the
+returns that pass the keep-out, and the C1 compare and clear.
+
+The first layout runs on the unchanged RTL with the 1,000 ps clock from
+synthesis on, and is judged at placement with the scan flops, clock gates,
+on-chip variation and uncertainty in, as release 1.0 was. Routing starts only
+when the worst setup slack at placement, at SS with on-chip variation and
+uncertainty, is -50 ps (5% of the period) or better and global routing has no
+overflow. A path that synthesis and repair cannot close is changed in the RTL,
+as "Timing patches" below gives.
+
+The port budgets stay in picoseconds as the requirements give them, so the
+share of every port path inside the block shrinks by the whole 111 ps. The
+budgets given as half a period follow their clock, so those of the ``clk``
+scan ports shrink by 56 ps. The left columns are the period less the delay and
+the setup uncertainty, for example 1,000 - 600 - 33 = 367 ps.
+
+==================================== ============ ========= ========= ===================================== ===========
+Ports                                Delay        Left,     Left,     Spent on                              Estimate
+                                                  900 MHz   1.0 GHz
+==================================== ============ ========= ========= ===================================== ===========
+``disp_``                            445 ps in    633 ps    522 ps    driver, pin wire, setup               50 ps
+``wb_``                              555 ps in    523 ps    412 ps    driver, pin wire, setup               50 ps
+``lsu_``                             600 ps in    478 ps    367 ps    driver, pin wire, setup               50 ps
+``ren_``                             500 ps out   578 ps    467 ps    clock to output, pin wire, 5 fF load  110 ps
+``scan_in[7:0]``                     half the     522 ps    467 ps    driver, pin wire, setup               50 ps
+                                     period in
+``scan_out[7:0]``                    half the     522 ps    467 ps    clock to output, pin wire, 5 fF load  110 ps
+                                     period out
+``apb_``, ``scan_in[8]``,            5 ns in/out  4,967 ps  4,967 ps  one register and its pin wire         110 ps
+``scan_out[8]``
+every port in ``shift``              5 ns in/out  4,967 ps  4,967 ps  one register and its pin wire         110 ps
+==================================== ============ ========= ========= ===================================== ===========
+
+``scan_en`` is held at 0 by case analysis in ``func`` and at 1 in ``shift``,
+so it carries no timed path in sign-off. Every minimum input and output delay
+stays 0, so the hold budget at the input registers is that of release 1.0.
+
+Power and IR drop at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements give the macro power at full rate for 900 MHz, 1.5 mW for each
+value macro and 0.9 mW for each metadata macro. Power at full rate grows with
+the clock, so at 1.0 GHz the drop analysis carries at least 1.67 mW on each
+value macro and 1.0 mW on each metadata macro, 21.4 mW for the 16, and the grid
+is judged at that load. As in release 1.0, sign-off takes each macro's power
+from its Liberty view on the workload, and the analysis adds one amount to
+every macro of a kind (``power.macro_mw``). That amount is the figure above
+less the least Liberty figure of that kind on the grade's own workload,
+rounded up to 0.1 mW, and none where the least figure already reaches it. The
+amounts of release 1.0 are not taken over, because its least value macro
+(0.944 mW in sign-off run so4) draws about 1.05 mW at 1.0 GHz and would carry
+about 1.65 mW with 0.6 mW added, short of 1.67 mW. The record of the grade's first
+sign-off run gives the least figure of each kind and the amount added.
+
+The grid of release 1.0 is kept, and the 3% per rail (21 mV) remains this
+block's share. A change of the grid stays inside the supply pins of release
+1.3, so the M9 straps that the LEF gives as supply pins do not move. Scaled to
+1.0 GHz, the 11.2 mV on VDD of release run so7 at 35.1 mW comes to about
+12.4 mV at about 39 mW, an estimate that leaves room within the 21 mV for the
+grade's larger cells.
+
+Size and utilisation
+~~~~~~~~~~~~~~~~~~~~
+
+The outline was sized at RTL freeze for 53% utilisation and is not sized again.
+Repair upsizes cells for the shorter period, and the hold buffers and spares
+are placed anew, so the grade's utilisation is an outcome. It is reported
+against 53%, with the growth of cell area over release 1.3 split into the
+classes below, each read from the routed layouts of both releases. The growth
+of each class is given in um2 and in points of utilisation. The classes add up
+to the whole difference, and a cell that falls in no class fails the report.
+Fillers are not counted.
+
+=================== ===============================================================
+Class               Cells
+=================== ===============================================================
+function logic      cells of the synthesised netlist at their final sizes, so that
+                    upsizing shows here. The 50 spares that release 1.3 took for the
+                    counter freeze count here.
+repair buffers      buffers and inverters that repair adds for setup, slew,
+                    capacitance and fanout
+clock tree          buffers and inverters of the ``clk`` and ``pclk`` trees
+hold buffers        buffers of the hold repair, by the classes of their endpoints
+spares              spare cells not taken, ties included
+=================== ===============================================================
+
+After the clock tree, each bank channel keeps free sites for one hold buffer
+on each of its bank's 118 macro inputs, the room that section "Timing budgets"
+reserves there. The free area of each channel is reported per bank.
+
+The placed cell count has no target of its own beyond the locked ceiling of
+100,000 cells. It is reported with the growth by class.
+
+Spares, scan and clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade carries spare cells from its first routed layout, placed to the plan
+of release 1.2. Each cluster holds the same cells (two scan flops, three
+inverters, a buffer, ten gates, a tie-low and a tie-high cell), every bank
+channel has a cluster of its own, and no placed standard cell lies farther than
+15 um from the bounding box of its nearest cluster. Every spare input is tied
+and every output open. Each spare flop's clock joins a ``clk`` leaf driven from
+the clock port through buffers and inverters only, never one behind a clock
+gate, and no spare is on a chain. No spare is taken, so the grade's spare map,
+part of its hand-off, lists whole clusters.
+
+Scan keeps eight chains on ``clk`` and one on ``pclk``, with no chain mixing
+clocks and none ending on the first stage of a synchroniser. The clock tree
+follows the plan of release 1.0. The macro clock pins arrive no later than the
+bank registers, and the port registers lie within 30 ps of the mean clock
+arrival.
+
+Timing patches
+~~~~~~~~~~~~~~
+
+A path that synthesis and repair cannot close at 1,000 ps is changed in the
+RTL, by one patch applied after those of release 1.3. A timing patch
+restructures logic between registers only. It adds, removes and moves no
+register, so every register of release 1.3 keeps its name and its next-state
+function, and the seven-cycle latency stands. A copy of a register for its load
+or its distance, such as the copies of the core copy register that release 1.3
+made for the freeze, is made by the flow, and equivalence takes it as a cloned
+register. It is never made by the patch. A path that needs a register moved
+goes back to the plan with its figures.
+
+Each change of the patch is recorded with the path that called for it: the
+path's start and end points, and its setup slack at placement before and after
+the change.
+
+The grade's RTL is proved equivalent to that of release 1.3, with registers
+matched by name, in continuous integration and in the release build. An
+undecided point fails the proof. The proof carries the function where the bench
+cannot reach, such as a counter's upper carry bits, and the bench carries the
+behaviour.
+
+Verification and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench of release 1.3 (that of release 1.0 with the patches of releases
+1.1 and 1.3) is locked as released. The grade's bench runs every run of it on
+the grade's RTL, with ``clk`` at the grade's period, and the gate-level runs on
+the grade's netlist. A new run can come only as a further patch that adds to
+the locked bench and removes or weakens nothing. Coverage, mutants, the
+four-state check and the scan shift check run on the grade as on release 1.3.
+
+The grade's sign-off configuration is ``lvp_1g``. It includes its own locked
+limits, which are those of ``lvp`` with the ``func`` period and the crossings'
+bound at 1.000 ns and goals on the die's width and height. The level stays
+``lvp``, the modes ``func`` and ``shift``, the clocks ``clk`` and ``pclk``, and
+the port prefixes those of release 1.0. Its ``[frozen]`` table keeps outline,
+ports, pins and pin order against the routed layout of release 1.3, and the
+rest is new, since the grade is laid out from the RTL. Its own checks are those
+of release 1.3 (scan shift, four-state, latency, Vt mix, utilisation,
+floorplan, clock, abstract and spare map) and the RTL proof.
+
+The LEF, the Liberty views at SS, TT and FF, the constraints at 1.0 GHz and the
+spare map of the grade are committed, apart from those of release 1.3, and the
+sign-off compares them with the views built from the layout. The stream,
+netlist and parasitics are built by make, judged by the sign-off's own checks,
+and recorded by SHA-256 in the release record.
+
+The release build makes releases 1.0 to 1.3 and the grade from one clean
+checkout, the two chains side by side, and signs off both release 1.3 and the
+grade. The project is signed off only when both pass. The grade's settings stay
+in files and variables of its own, so that the builds of the older releases,
+byte for byte where their records say so, do not move. Continuous integration
+runs lock, design and bench for both products, and the grade's flow through
+placement with early sign-off.
+
+================================================ ========================================= ==================================
+Target of release 2.0                            Value                                     Judged by
+================================================ ========================================= ==================================
+sign-off verdict, release, ``func`` and          SIGNOFF PASS                              sign-off of ``lvp_1g``,
+``shift``                                                                                  ``--release``
+setup slack, ``func``, SS, 0.63 V, 100 C, 5%     at least 0                                sign-off timing
+OCV, 33 ps, at 1,000 ps
+hold slack, ``func`` and ``shift``, FF, 8 ps     at least 0                                sign-off timing
+port budgets                                     as in "Timing budgets at 1.0 GHz"         sign-off timing
+port registers from the mean clock arrival       at most 30 ps                             clock check
+lookup latency, every bank and slot              exactly 7 cycles                          workload run, goals
+predictions per cycle, workload                  at least 3.0                              workload run, goals
+CVU searches per cycle, workload                 at least 5.0                              workload run, goals
+die, width by height                             219.618 x 156.870 um                      goals on width and height
+outline, ports, pins, pin order                  those of release 1.3's routed layout      ``[frozen]`` table
+supply pins                                      those of release 1.3                      ``[frozen]`` pins, seen to fail on
+                                                                                           a moved M9 strap
+static drop per rail                             at most 3%, each value macro at least     sign-off drop analysis
+                                                 1.67 mW and metadata macro 1.0 mW
+SLVT share of cells                              at most 35%                               Vt mix check
+routing layers                                   signals M1 to M7, grid M8 and M9          sign-off, floorplan check
+DRC, routing markers, global routing overflow    none                                      sign-off, global routing
+RTL                                              release 1.3's, or proved equivalent to    RTL proof
+                                                 it with registers matched by name
+netlist against the grade's RTL                  equivalent                                sign-off equivalence
+line and branch coverage, grade's RTL            at least 90%                              sign-off coverage
+mutants caught, grade's RTL                      at least 85% and 70%                      sign-off mutants
+scan chains, shift through each                  8 on ``clk``, 1 on ``pclk``, no spare on  scan shift check, chain report
+                                                 a chain
+spare clusters                                   release 1.2's kinds, inputs tied, flops   spare map check
+                                                 on ungated ``clk`` leaves
+farthest placed cell from a cluster              at most 15 um                             spare distance
+spare map                                        in the hand-off                           hand-off comparison
+utilisation of the core                          reported against 53%, growth by class     utilisation check
+free sites in each bank channel after the tree   one hold buffer for each of 118 macro     floorplan check
+                                                 inputs
+placed cells                                     reported, at most 100,000                 sign-off
+hand-off views against flat timing               within 2 ps, every port group             abstract check
+committed hand-off views                         equal to those built from the layout      hand-off comparison
+stream, netlist, parasitics                      SHA-256 in the release record             release record
+================================================ ========================================= ==================================
