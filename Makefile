@@ -28,6 +28,7 @@ include eco/freeze.mk
 include tools/freeze.mk
 include scripts/grade.mk
 include tools/rtl_proof.mk
+include tools/grade.mk
 include scripts/leakage.mk
 include scripts/checks.mk
 

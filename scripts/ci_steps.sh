@@ -1,12 +1,12 @@
 #!/bin/bash
 # Each landing: lock, design, bench, coverage and mutants in sign-off for
-# releases 1.0, 1.1 and 1.3, the lock of release 1.2, the four-state checks,
-# the mutants of the release 1.1 and 1.3 changes, the flow through global and
-# detailed placement with its own checks, the equivalence of that netlist,
-# the early sign-off on its DEF and the floorplan and scan check. The checks
-# read the legalised placement, because global placement alone still lets
-# cells overlap the keep-out. The three sign-offs of the RTL run side by side
-# with a share of the threads each, as do the two mutant sets.
+# both products, release 1.3 and the 1.0 GHz grade of release 2.0, the lock
+# of releases 1.0 to 1.2, the grade's RTL proof and its planted faults, the
+# four-state checks, the mutants of the release 1.3 change, and the grade's
+# flow through detailed placement with the early sign-off on its DEF and the
+# floorplan and scan check. The checks read the legalised placement, because
+# global placement alone still lets cells overlap the keep-out. The two
+# sign-offs of the RTL run side by side with half the threads each.
 # Every step runs even when one before it failed, and the tally comes last.
 set -u
 
@@ -59,40 +59,36 @@ side_by_side() {
 }
 
 threads=${FLOW_THREADS:-8}
-share=$(( $(nproc) / 3 > 0 ? $(nproc) / 3 : 1 ))
-placed_def=build/flow/results/asap7/lvp/base/3_5_place_dp.def
-placed_netlist=build/flow/results/asap7/lvp/base/3_5_place.v
+share=$(( $(nproc) / 2 > 0 ? $(nproc) / 2 : 1 ))
+grade_placed_def=build/grade/flow/results/asap7/lvp/base/3_5_place_dp.def
 
-step "release 1.1 sources: patched RTL and testbench" \
-  make --no-print-directory stride-src
 step "release 1.3 sources: patched RTL and testbench" \
   make --no-print-directory freeze-src
+step "release 2.0 sources: release 1.3 with the grade's patches" \
+  make --no-print-directory grade-src
 side_by_side \
-  "sign-off: lock, design, bench, coverage, mutants" \
-  "signoff run signoff/lvp.toml --only lock,design,bench,coverage,mutants -j $share --out build/signoff-ci" \
-  "sign-off of release 1.1: lock, design, bench, coverage, mutants" \
-  "signoff run signoff/lvp_eco.toml --only lock,design,bench,coverage,mutants -j $share --out build/signoff-ci-eco" \
   "sign-off of release 1.3: lock, design, bench, coverage, mutants" \
-  "signoff run signoff/lvp_freeze.toml --only lock,design,bench,coverage,mutants -j $share --out build/signoff-ci-freeze"
-step "four-state check of control outputs" \
-  bash tests/xcheck/run.sh
-step "four-state check of release 1.1" \
-  bash tests/xcheck/run.sh build/stride/src/rtl
+  "signoff run signoff/lvp_freeze.toml --only lock,design,bench,coverage,mutants -j $share --out build/signoff-ci-freeze" \
+  "sign-off of release 2.0: lock, design, bench, coverage, mutants" \
+  "signoff run signoff/lvp_1g.toml --only lock,design,bench,coverage,mutants -j $share --out build/signoff-ci-grade"
+step "sign-off of releases 1.0, 1.1 and 1.2: lock" \
+  bash -c "signoff run signoff/lvp.toml --only lock --out build/signoff-ci && signoff run signoff/lvp_eco.toml --only lock --out build/signoff-ci-eco && signoff run signoff/lvp_spare.toml --only lock --out build/signoff-ci-spare"
+step "RTL proof of release 2.0 against release 1.3" \
+  make --no-print-directory rtl-proof
+step "RTL proof fails on its planted faults" \
+  make --no-print-directory rtl-proof-fault
 step "four-state check of release 1.3" \
   bash tests/xcheck/run.sh build/freeze/src/rtl
-side_by_side \
-  "mutants of the release 1.1 change" "make --no-print-directory stride-mutants" \
-  "mutants of the release 1.3 change" "make --no-print-directory freeze-mutants"
-step "sign-off of release 1.2: lock and configuration" \
-  signoff run signoff/lvp_spare.toml --only lock -j "$threads" --out build/signoff-ci-spare
-step "flow through placement" \
-  make --no-print-directory 3_5_place_dp FLOW_THREADS="$threads"
-step "equivalence of the placed netlist with the RTL" \
-  make --no-print-directory equivalence EQ_NETLIST="$placed_netlist" FLOW_THREADS="$threads"
-step "early sign-off on the placed DEF" \
-  signoff run signoff/lvp.toml --early "$placed_def" -j "$threads" --out build/signoff-early
-step "floorplan and scan check" \
-  python3 scripts/check_floorplan.py --def "$placed_def" --config flow/config.mk --chains
+step "four-state check of release 2.0" \
+  bash tests/xcheck/run.sh build/grade/src/rtl
+step "mutants of the release 1.3 change" \
+  make --no-print-directory freeze-mutants
+step "release 2.0 flow through placement" \
+  make --no-print-directory grade-place FLOW_THREADS="$threads"
+step "early sign-off of release 2.0 on the placed DEF" \
+  signoff run signoff/lvp_1g.toml --early "$grade_placed_def" -j "$threads" --out build/signoff-early-grade
+step "floorplan and scan check of release 2.0" \
+  python3 scripts/check_floorplan.py --def "$grade_placed_def" --config flow/grade/config.mk --chains
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

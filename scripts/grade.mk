@@ -72,6 +72,16 @@ grade-route: $(GRADE_SRC)/applied
 grade-final: $(GRADE_SRC)/applied
 	$(GRADE_MAKE) final
 
+# the routed layout of the grade, under the names that sign-off reads
+GRADE_OUTPUTS = $(addprefix $(GRADE_DIR)/$(DESIGN_NAME).,odb def v gds)
+.PHONY: grade-layout
+grade-layout: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) final gds
+	for kind in odb def v gds; do \
+	  cmp -s $(GRADE_RESULTS)/6_final.$$kind $(GRADE_DIR)/$(DESIGN_NAME).$$kind \
+	    || cp $(GRADE_RESULTS)/6_final.$$kind $(GRADE_DIR)/$(DESIGN_NAME).$$kind || exit 1; \
+	done
+
 # constraints, floorplan and taps of the placed grade
 grade-early: grade-place
 	signoff run signoff/lvp_1g.toml -j $(FLOW_THREADS) --early $(GRADE_PLACED_DEF) --out $(GRADE_DIR)/signoff-early
@@ -80,3 +90,47 @@ grade-early: grade-place
 grade-bench: $(GRADE_SRC)/applied
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bench SIM_DESIGN=$(GRADE_DESIGN) \
 	  SIM_BUILD=$(GRADE_DIR)/tb SIM_PERIOD=1.0
+
+# checks of the grade's layout: the spare map and reach, the chains without
+# the spare flops, and the project's own checks
+GRADE_NETLIST = $(GRADE_DIR)/$(DESIGN_NAME).v
+GRADE_DEF = $(GRADE_DIR)/$(DESIGN_NAME).def
+GRADE_MAP = $(GRADE_DIR)/spare_map.txt
+GRADE_CHAINS = $(GRADE_DIR)/scan_chains.txt
+GRADE_RUN ?= gr1
+GRADE_CHECKS = CHECK_NETLIST=$(GRADE_NETLIST) CHECK_DEF=$(GRADE_DEF) SCAN_CHAINS=$(GRADE_CHAINS) SPARE_MAP=$(GRADE_MAP) \
+  SIM_DESIGN=$(GRADE_DESIGN) SIM_PERIOD=1.0 CHECK_RTL=$(GRADE_SRC)/rtl CHECKS_DIR=$(GRADE_DIR)/checks \
+  CHECK_FLOORPLAN_LOG=$(GRADE_LOGS)/2_1_floorplan.log
+GRADE_HANDOFF = HANDOFF_DIR=$(GRADE_DIR)/handoff HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_RUN=$(GRADE_RUN) \
+  HANDOFF_SDC_DIR=constraints/grade
+GRADE_SELF = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+.PHONY: grade-map grade-chains grade-distance grade-own-checks grade-handoff grade-abstract-check grade-clock-check
+
+grade-map: grade-access
+	python3 scripts/spare_map.py --def $(GRADE_DEF) --report $(GRADE_ACCESS) \
+	  $(addprefix --lef ,$(SPARE_LEFS)) --output $(GRADE_MAP)
+
+# the chains as stitched, with no spare flop on any
+grade-chains:
+	python3 scripts/scan_chains.py --netlist $(GRADE_NETLIST) --spares $(GRADE_MAP) --output $(GRADE_CHAINS)
+
+grade-distance:
+	python3 scripts/spare_distance.py --map $(GRADE_MAP) --def $(GRADE_DEF) $(addprefix --lef ,$(SPARE_LEFS))
+
+grade-own-checks: $(GRADE_SRC)/applied
+	$(GRADE_SELF) grade-map
+	$(GRADE_SELF) grade-chains
+	$(GRADE_SELF) grade-distance
+	$(GRADE_SELF) own-checks $(GRADE_CHECKS) OWN_CHECKS="scan-shift vt-check latency-check floorplan-check four-state-check"
+
+grade-handoff: grade-layout
+	$(GRADE_SELF) handoff $(GRADE_HANDOFF)
+	$(GRADE_SELF) grade-map
+	cp $(GRADE_MAP) $(GRADE_DIR)/handoff/$(DESIGN_NAME)_spares.txt
+
+grade-abstract-check:
+	$(GRADE_SELF) abstract-check $(GRADE_HANDOFF)
+
+grade-clock-check:
+	$(GRADE_SELF) clock_check CLOCK_STAGE=6_final FLOW_WORK=$(GRADE_DIR)/flow

@@ -11,6 +11,8 @@ HANDOFF_CONSTRAINTS := $(HANDOFF_TIMING) shift_SS shift_FF
 # The constraints cite this run beside the arrivals that it measured. Set it
 # to the record of the run that rebuilds the views from a new layout.
 HANDOFF_RUN ?= pd65
+# the folder of the modes' constraints
+HANDOFF_SDC_DIR ?= constraints
 STA := $(shell command -v sta)
 
 HANDOFF_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7_tech_*.lef) \
@@ -70,23 +72,23 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_RESULTS)/6_final.v
 # arrivals that the port budgets count from, and each port group's slack.
 # mode_corner, mode, corner
 define handoff_flat
-$(HANDOFF_DIR)/flat/$(1).txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(3).spef constraints/$(DESIGN_NAME)_$(2).sdc \
+$(HANDOFF_DIR)/flat/$(1).txt: $(HANDOFF_DEF) $(HANDOFF_DIR)/$(DESIGN_NAME)_$(3).spef $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$(2).sdc \
     constraints/lvp_common.sdc flow/handoff_flat.tcl flow/handoff_slack.tcl $(call handoff_seq,$(3))
 	$$(call handoff_input,$(HANDOFF_DEF))
 	@test -n "$(OPENROAD)" || { echo "openroad not found"; exit 1; }
 	mkdir -p $$(@D) $(HANDOFF_DIR)/logs
 	FLAT_LEFS="$$(HANDOFF_LEFS)" FLAT_LIBS="$$(call handoff_libs,$(3))" FLAT_DEF=$(HANDOFF_DEF) \
-	FLAT_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(3).spef FLAT_SDC=constraints/$(DESIGN_NAME)_$(2).sdc \
+	FLAT_SPEF=$(HANDOFF_DIR)/$(DESIGN_NAME)_$(3).spef FLAT_SDC=$(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$(2).sdc \
 	$(OPENROAD) -no_splash -no_init -threads $$(HANDOFF_THREADS) -exit flow/handoff_flat.tcl > $(HANDOFF_DIR)/logs/flat_$(1).log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/logs/flat_$(1).log; exit 1; }
 	grep -E '^(mean arrival|reference|slack) ' $(HANDOFF_DIR)/logs/flat_$(1).log > $$@.new
 	mv $$@.new $$@
 
 # hand-off constraints, with the arrivals as numbers
-$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(1).sdc: $(HANDOFF_DIR)/flat/$(1).txt constraints/$(DESIGN_NAME)_$(2).sdc \
+$(HANDOFF_DIR)/constraints/$(DESIGN_NAME)_$(1).sdc: $(HANDOFF_DIR)/flat/$(1).txt $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$(2).sdc \
     constraints/lvp_common.sdc scripts/handoff_sdc.py
 	mkdir -p $$(@D)
-	python3 scripts/handoff_sdc.py --sdc constraints/$(DESIGN_NAME)_$(2).sdc --arrivals $$< --run $$(HANDOFF_RUN) \
+	python3 scripts/handoff_sdc.py --sdc $(HANDOFF_SDC_DIR)/$(DESIGN_NAME)_$(2).sdc --arrivals $$< --run $$(HANDOFF_RUN) \
 	  --corner $(3) --output $$@
 
 # the same without the port drivers, for writing the timing view

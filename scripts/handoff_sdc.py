@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 HELPER = re.compile(r"^\s*source\s+/\S+\s*$")
-SHARED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] (\S+)\]\s*$")
+SHARED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] ((?:\S+ )*\S+)\]\s*$")
 OUTSIDE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
 DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(.*)$")
 
@@ -34,7 +34,7 @@ def inline(path, seen):
     for line in Path(path).read_text().splitlines():
         shared = SHARED.match(line)
         if shared:
-            target = Path(path).parent / shared.group(1)
+            target = Path(path).parent.joinpath(*shared.group(1).split())
             if target in seen:
                 raise ValueError(f"{path}: {target} is sourced twice")
             seen.add(target)
