@@ -64,7 +64,8 @@
       "+test=stride_resets+freeze_resets+freeze_reset_read",
       "+test=stride_compat+freeze_compat",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=freeze_after_presetn+freeze_pclk_bound"
     ],
     "timescale": "1ns/1ps"
   },
