@@ -369,12 +369,18 @@ dict for {chain members} $chains {
     puts $report "$chain [$inst getName]"
   }
 
-  # scan_out back through its buffers to the one that the last flop drives
+  # scan_out back through its buffers to the one that the last flop drives.
+  # A buffer that also feeds logic belongs to the old last flop's net, so the
+  # walk stops at the first net with a load beside the chain's.
   set tail ""
   set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   while {1} {
     set driver [net_driver $net]
     if {$driver == "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+    if {$loads > ($tail == "" ? 0 : 1)} {
       break
     }
     set tail $driver
