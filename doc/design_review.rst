@@ -410,8 +410,10 @@ was final. Ten findings were made, and the text was mended for each.
    and points to ``rst_n`` alone.", "run ``freeze_resets``", "passed: bench of so18 and so20"
    "SF3", "A freeze written after ``presetn`` can overtake the disabled word, and the
    outcome for the counters was not given.", "medium", "Both outcomes are given as
-   free.", "none: ``freeze_resets`` writes no freeze right after ``presetn``", "not
-   tested"
+   free.", "run ``freeze_after_presetn`` of the release 2.0 bench patch, on the RTL of
+   release 1.3 too, and its mutants ``freeze_register_reset_late`` and
+   ``launch_at_setup_counted``", "passed on release 1.3's RTL at 1.111 and 1.0 ns; the RTL
+   always launches the disabled word first, so only the counted-then-frozen outcome is seen"
    "SF4", "The counter table's edge and the new count edge were two different edges under
    one name.", "medium", "The table names the event edge, the freeze section the count
    edge, and the snapshot rule is given once.", "runs ``freeze_reads`` and

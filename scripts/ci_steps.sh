@@ -2,11 +2,12 @@
 # Each landing: lock, design, bench, coverage and mutants in sign-off for
 # both products, release 1.3 and the 1.0 GHz grade of release 2.0, the lock
 # of releases 1.0 to 1.2, the grade's RTL proof and its planted faults, the
-# four-state checks, the mutants of the release 1.3 change, and the grade's
-# flow through detailed placement with the early sign-off on its DEF and the
-# floorplan and scan check. The checks read the legalised placement, because
-# global placement alone still lets cells overlap the keep-out. The two
-# sign-offs of the RTL run side by side with half the threads each.
+# four-state checks, the mutants of the release 1.3 change and of the grade's
+# own bench runs, and the grade's flow through detailed placement with the
+# early sign-off on its DEF and the floorplan and scan check. The checks
+# read the legalised placement, because global placement alone still lets
+# cells overlap the keep-out. The two sign-offs of the RTL run side by side
+# with half the threads each.
 # Every step runs even when one before it failed, and the tally comes last.
 set -u
 
@@ -81,8 +82,9 @@ step "four-state check of release 1.3" \
   bash tests/xcheck/run.sh build/freeze/src/rtl
 step "four-state check of release 2.0" \
   bash tests/xcheck/run.sh build/grade/src/rtl
-step "mutants of the release 1.3 change" \
-  make --no-print-directory freeze-mutants
+side_by_side \
+  "mutants of the release 1.3 change" "make --no-print-directory freeze-mutants" \
+  "mutants of the release 2.0 bench runs" "make --no-print-directory grade-mutants"
 step "release 2.0 flow through placement" \
   make --no-print-directory grade-place FLOW_THREADS="$threads"
 step "early sign-off of release 2.0 on the placed DEF" \

@@ -96,6 +96,87 @@ start = "build/freeze/lvp.def"
 keep = ["outline", "ports", "pins", "pin_order"]
 reason = "a new implementation of the same RTL at 1,000 ps: synthesis, placement, clock tree and routing are redone, and only the footprint that the core's floorplan sees is kept"
 
+# hand-off views of release 2.0, equal to the ones just built from its layout
+[[rebuilt]]
+committed = "handoff/release_2.0/lvp.lef"
+built = "build/grade/handoff/lvp.lef"
+
+[[rebuilt]]
+committed = "handoff/release_2.0/lvp_func_*.lib"
+built = "build/grade/handoff/lvp_func_*.lib"
+
+[[rebuilt]]
+committed = "handoff/release_2.0/constraints/lvp_*.sdc"
+built = "build/grade/handoff/constraints/lvp_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/release_2.0/lvp_spares.txt"
+built = "build/grade/handoff/lvp_spares.txt"
+
+# own checks of the grade, each seen to fail on a bad input
+[[fault]]
+name = "rtl_proof_upper_carry"
+build = "cp tests/grade_proof/upper_carry.patch eco/grade_rtl.patch"
+command = "make rtl-proof"
+says = "rtl proof: FAIL, not equivalent"
+
+[[fault]]
+name = "macro_in_keep_out"
+build = "make -f tests/faults/faults.mk macro-in-keep-out FAULT_LAYOUT=build/grade/lvp"
+command = "make -f tests/faults/faults.mk floorplan-check FAULT_LAYOUT=build/grade/lvp"
+says = "FAIL  keep-out: 1 cells or macros inside"
+needs = ["build/grade/lvp.def"]
+
+[[fault]]
+name = "pin_on_south_edge"
+build = "make -f tests/faults/faults.mk pin-on-south-edge FAULT_LAYOUT=build/grade/lvp"
+command = "make -f tests/faults/faults.mk floorplan-check FAULT_LAYOUT=build/grade/lvp"
+says = "FAIL  pins: 1488 signal pins placed, 1 on a wrong edge or layer"
+needs = ["build/grade/lvp.def"]
+
+[[fault]]
+name = "slvt_share"
+build = "make -f tests/faults/faults.mk slvt-share FAULT_LAYOUT=build/grade/lvp"
+command = "make -f tests/faults/faults.mk vt-check FAULT_LAYOUT=build/grade/lvp"
+says = "is above the specification's 35%"
+needs = ["build/grade/lvp.def"]
+
+[[fault]]
+name = "late_bank"
+patch = "tests/faults/late_bank.patch"
+command = "make grade-src latency-check SIM_DESIGN=flow/grade/design.json SIM_PERIOD=1.0"
+says = "cycles, not exactly 7"
+
+[[fault]]
+name = "swap_scan_inputs"
+build = "make -f tests/faults/faults.mk swap-scan-inputs FAULT_LAYOUT=build/grade/lvp"
+command = "make -f tests/faults/faults.mk scan-shift FAULT_LAYOUT=build/grade/lvp SCAN_CHAINS=build/grade/scan_chains.txt SPARE_MAP=build/grade/spare_map.txt"
+says = "at no delay (broken"
+needs = ["build/grade/lvp.v", "build/grade/scan_chains.txt", "build/grade/spare_map.txt"]
+
+# the chain report and the scan shift check read the spare map, and fail on a
+# spare flop left out of it
+[[fault]]
+name = "spare_off_map_chains"
+build = "python3 tests/faults/spare_off_map.py build/grade/spare_map.txt build/grade/spare_map.txt"
+command = "make grade-chains"
+says = "on no chain and not in"
+needs = ["build/grade/lvp.v", "build/grade/spare_map.txt"]
+
+[[fault]]
+name = "spare_off_map_shift"
+build = "python3 tests/faults/spare_off_map.py build/grade/spare_map.txt build/grade/spare_map.txt"
+command = "make scan-shift CHECK_NETLIST=build/grade/lvp.v SCAN_CHAINS=build/grade/scan_chains.txt SPARE_MAP=build/grade/spare_map.txt CHECKS_DIR=build/grade/fault_checks"
+says = "is on no chain and not in the map"
+needs = ["build/grade/lvp.v", "build/grade/spare_map.txt", "build/grade/scan_chains.txt"]
+
+[[fault]]
+name = "handoff_lef_pin"
+build = "python3 tests/faults/handoff_lef_pin.py build/grade/handoff/lvp.lef"
+command = "make handoff-check HANDOFF_DIR=build/grade/handoff HANDOFF_RESULTS=build/grade/flow/results/asap7/lvp/base"
+says = "DEF pin scan_en has no pin"
+needs = ["build/grade/handoff/lvp.lef", "build/grade/handoff/lvp.v", "build/grade/handoff/lvp.gds", "build/grade/handoff/lvp_SS.spef", "build/grade/handoff/lvp_TT.spef", "build/grade/handoff/lvp_FF.spef", "build/grade/handoff/lvp_func_SS.lib", "build/grade/handoff/lvp_func_TT.lib", "build/grade/handoff/lvp_func_FF.lib", "build/grade/flow/results/asap7/lvp/base/6_final.def"]
+
 # static drop
 [power]
 mode = "func"
