@@ -134,3 +134,23 @@ grade-abstract-check:
 
 grade-clock-check:
 	$(GRADE_SELF) clock_check CLOCK_STAGE=6_final FLOW_WORK=$(GRADE_DIR)/flow
+
+# layout picture of the grade with a box around each spare cluster
+GRADE_PICTURE = $(GRADE_DIR)/layout_grade.png
+
+$(eval $(call content_stamp,grade_picture,$(GRADE_DEF) flow/picture.tcl scripts/picture_blend.py,$(shell $(OPENROAD) -version 2>/dev/null)))
+
+$(GRADE_PICTURE): $(STAMP_DIR)/grade_picture.sha256
+	@test -n "$(OPENROAD)" || { echo "openroad not found"; exit 1; }
+	@test -s $(GRADE_DEF) || { echo "$(GRADE_DEF) is missing"; exit 1; }
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) MACRO_NAMES="$(MACRO_NAMES)" \
+	PICTURE_DEF=$(GRADE_DEF) PICTURE_PNG=$(abspath $@) PICTURE_WIDTH=800 PICTURE_MARK='^spare_(c[0-9]+)_' \
+	$(OPENROAD) -exit -no_init flow/picture.tcl > $(GRADE_DIR)/layout_grade_picture.log 2>&1 \
+	  || { tail -5 $(GRADE_DIR)/layout_grade_picture.log; exit 1; }
+	python3 scripts/picture_blend.py --routed $@.routed.png --bare $@.bare.png --area $@.area --marks $@.marks --out $@
+	test -s $@
+	mkdir -p doc/images
+	cp $@ doc/images/layout_grade.png
+
+.PHONY: grade-picture
+grade-picture: $(GRADE_PICTURE)
