@@ -57,15 +57,14 @@
       "+test=priority+queue",
       "+test=classify+hit_value",
       "+test=cvu+store_at_write",
-      "+test=apb+freeze_reads",
+      "+test=apb+freeze_reads+freeze_after_presetn",
       "+test=core_reset+apb_reset",
       "+test=stride_disable+freeze_full_traffic",
       "+test=stride_mid_traffic+freeze_mid_traffic",
       "+test=stride_resets+freeze_resets+freeze_reset_read",
-      "+test=stride_compat+freeze_compat",
+      "+test=stride_compat+freeze_compat+freeze_pclk_bound",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=freeze_after_presetn+freeze_pclk_bound"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },
