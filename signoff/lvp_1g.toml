@@ -123,16 +123,16 @@ says = "rtl proof: FAIL, not equivalent"
 [[fault]]
 name = "macro_in_keep_out"
 build = "make -f tests/faults/faults.mk macro-in-keep-out FAULT_LAYOUT=build/grade/lvp"
-command = "make -f tests/faults/faults.mk floorplan-check FAULT_LAYOUT=build/grade/lvp"
+command = "make -f tests/faults/faults.mk floorplan-check FAULT_LAYOUT=build/grade/lvp SPARE_MAP=build/grade/spare_map.txt"
 says = "FAIL  keep-out: 1 cells or macros inside"
-needs = ["build/grade/lvp.def"]
+needs = ["build/grade/lvp.def", "build/grade/spare_map.txt"]
 
 [[fault]]
 name = "pin_on_south_edge"
 build = "make -f tests/faults/faults.mk pin-on-south-edge FAULT_LAYOUT=build/grade/lvp"
-command = "make -f tests/faults/faults.mk floorplan-check FAULT_LAYOUT=build/grade/lvp"
+command = "make -f tests/faults/faults.mk floorplan-check FAULT_LAYOUT=build/grade/lvp SPARE_MAP=build/grade/spare_map.txt"
 says = "FAIL  pins: 1488 signal pins placed, 1 on a wrong edge or layer"
-needs = ["build/grade/lvp.def"]
+needs = ["build/grade/lvp.def", "build/grade/spare_map.txt"]
 
 [[fault]]
 name = "slvt_share"
