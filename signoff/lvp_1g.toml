@@ -177,6 +177,14 @@ command = "make handoff-check HANDOFF_DIR=build/grade/handoff HANDOFF_RESULTS=bu
 says = "DEF pin scan_en has no pin"
 needs = ["build/grade/handoff/lvp.lef", "build/grade/handoff/lvp.v", "build/grade/handoff/lvp.gds", "build/grade/handoff/lvp_SS.spef", "build/grade/handoff/lvp_TT.spef", "build/grade/handoff/lvp_FF.spef", "build/grade/handoff/lvp_func_SS.lib", "build/grade/handoff/lvp_func_TT.lib", "build/grade/handoff/lvp_func_FF.lib", "build/grade/flow/results/asap7/lvp/base/6_final.def"]
 
+# the utilisation report fails on a cell that falls in none of its classes
+[[fault]]
+name = "unclassed_cell"
+build = "python3 tests/faults/grade_unclassed_cell.py build/grade/lvp.def build/grade/lvp.def"
+command = "make grade-utilisation"
+says = "cells in no class"
+needs = ["build/grade/lvp.def", "build/grade/flow/results/asap7/lvp/base/4_1_cts.def", "build/grade/synth/lvp.v", "build/grade/spare_map.txt", "build/freeze/lvp.def", "build/synth/lvp.v", "build/stride/changes.txt", "build/freeze/spare_map.txt"]
+
 # static drop
 [power]
 mode = "func"
