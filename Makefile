@@ -140,6 +140,7 @@ signoff:
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-distance || status=1; \
 	$(MAKE) --no-print-directory grade-utilisation || status=1; \
+	$(MAKE) --no-print-directory grade-supply-pins || status=1; \
 	$(MAKE) --no-print-directory grade-abstract-check || status=1; \
 	$(MAKE) --no-print-directory grade-clock-check || status=1; \
 	exit $$status

@@ -129,6 +129,11 @@ grade-handoff: grade-layout
 	$(GRADE_SELF) grade-map
 	cp $(GRADE_MAP) $(GRADE_DIR)/handoff/$(DESIGN_NAME)_spares.txt
 
+# the supply pins of the grade's LEF are those of release 1.3
+.PHONY: grade-supply-pins
+grade-supply-pins:
+	python3 scripts/supply_pins.py --lef $(GRADE_DIR)/handoff/$(DESIGN_NAME).lef --reference handoff/release_1.3/$(DESIGN_NAME).lef
+
 grade-abstract-check:
 	$(GRADE_SELF) abstract-check $(GRADE_HANDOFF)
 

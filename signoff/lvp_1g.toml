@@ -185,6 +185,14 @@ command = "make grade-utilisation"
 says = "cells in no class"
 needs = ["build/grade/lvp.def", "build/grade/flow/results/asap7/lvp/base/4_1_cts.def", "build/grade/synth/lvp.v", "build/grade/spare_map.txt", "build/freeze/lvp.def", "build/synth/lvp.v", "build/stride/changes.txt", "build/freeze/spare_map.txt"]
 
+# the grade's supply pins are release 1.3's: one VDD strap moved in its LEF fails the comparison
+[[fault]]
+name = "supply_strap_moved"
+build = "python3 tests/faults/lef_strap_moved.py build/grade/handoff/lvp.lef"
+command = "make grade-supply-pins"
+says = "supply pins FAIL: 1 of 2 differ"
+needs = ["build/grade/handoff/lvp.lef"]
+
 # static drop
 [power]
 mode = "func"
