@@ -446,7 +446,7 @@ the function and footprint of release 1.3 (specification, section "Release
 2.0"), and its locked limits were reviewed by reading, against the
 requirements, the plan, the locked testbench and counters, and the sign-off
 command's own notes. Five faults were shown, and the plan and limits carry a
-fix for each. None of the covering checks has run on the grade yet.
+fix for each. The status gives the run that covered each on the grade.
 
 .. csv-table::
    :header-rows: 1
@@ -463,7 +463,8 @@ fix for each. None of the covering checks has run on the grade yet.
    registers matched by name, in CI and in ``make signoff``. A path that needs a register
    moved goes back to the plan.", "RTL proof (``make rtl-proof``), seen to fail on the
    planted patch ``tests/grade_proof/upper_carry.patch`` (``make
-   rtl-proof-fault``)", "open"
+   rtl-proof-fault``)", "passed: no timing patch, 10,717 register bits paired by name, CI
+   of 65e486f; the planted carry caught there and as a fault of so22"
    "G2", "``make signoff`` built only the grade. A setting of the grade put into a script
    that release 1.0 shares (the period, a tile, spare insertion in the main flow) moves the
    database of release 1.0, so the frozen check of release 1.1 and the spare map of release
@@ -474,14 +475,15 @@ fix for each. None of the covering checks has run on the grade yet.
    both products, and the grade's flow through placement with early sign-off.", "release
    run of ``make signoff`` with the byte-for-byte checks of releases 1.0 to 1.3; the
    grade's own files (``flow/grade/``, ``constraints/grade/``); CI's steps for both
-   products", "open"
+   products", "CI passed (14 of 14, 65e486f); release run of both products: see the
+   release record of release 2.0"
    "G3", "The plan compared stream, netlist and parasitics by ``[[rebuilt]]``, which
    needs them committed, though they are kept out of the repository, and fails on their
    write dates at every rebuild.", "medium", "``[[rebuilt]]`` compares the committed text
    views (LEF, Liberty at SS, TT and FF, constraints, spare map). The stream, netlist and
    parasitics are built by make, judged by the sign-off's own checks and recorded by
    SHA-256 in the release record.", "``rebuilt`` check of ``lvp_1g``; SHA-256 sums in the
-   release record", "open"
+   release record", "passed: ``rebuilt`` 10 of 10 in so22"
    "G4", "The die stays that of release 1.3 while the cell area grows by 5 to 10%
    (upsizing for a period 10% shorter, hold buffers, some 1,120 spares from the first
    layout), so utilisation comes to about 54.7 to 56.0%, and a check that holds 53% again
@@ -489,7 +491,8 @@ fix for each. None of the covering checks has run on the grade yet.
    not applied again. The grade's utilisation is reported against it, with the growth of
    cell area over release 1.3 counted by cause, and every bank channel keeps free room
    after the clock tree.", "utilisation and floorplan checks of the grade; its run record
-   with the growth by cause", "open"
+   with the growth by cause", "passed: 52.63% without taps, +0.32 points over release
+   1.3 by class (gr2); every channel with room; floorplan check of gr2"
    "G5", "Only the die area was locked. A die of 220.4 x 156.3 um (34,449 um2) with its
    pins moved passes every locked limit, the planned LEF comparison repeats what the frozen
    check does, and the risk table let the grid change, which could move the supply
@@ -497,7 +500,8 @@ fix for each. None of the covering checks has run on the grade yet.
    ``lvp_1g`` keeps outline, ports, pins and pin order frozen against the routed layout of
    release 1.3. The LEF comparison is dropped, and a change of the grid stays inside the
    supply pins of release 1.3.", "goals ``die_width_um`` and ``die_height_um``; ``frozen``
-   check of ``lvp_1g`` against ``build/freeze/lvp.def``", "open"
+   check of ``lvp_1g`` against ``build/freeze/lvp.def``", "passed: goals and
+   ``frozen`` (4 of 4) in so22"
 
 The review found these sound:
 
@@ -518,7 +522,8 @@ The specification of the grade (specification, section "Release 2.0", and the
 interface specification, section "Release 2.0") was read with only the
 requirements and the plan's section on the grade beside it. The findings below
 were made. Where the fix is a statement, the specification carries it, and the
-checks that cover the findings have not run yet.
+status names the run that covered each finding. GS10 came from the sign-off of
+the grade's first layout, not from the reading.
 
 .. csv-table::
    :header-rows: 1
@@ -533,7 +538,8 @@ checks that cover the findings have not run yet.
    port table gives 500 ps for the ``clk`` scan ports in ``func``, and both documents give
    the resets' bound of 1,000 ps. The interface specification lists the delays that the
    block assumes at every port group. Mended in both documents.", "sign-off timing and
-   constraints checks of ``lvp_1g`` in ``func``", "open"
+   constraints checks of ``lvp_1g`` in ``func``", "passed: slack, constrained and sdc of
+   so22"
    "GS2", "The drop analysis was to carry at least 1.67 mW on each value macro, but the
    amount added was not said to be derived again. Release 1.0 adds 0.6 mW to every
    value macro, the least of which drew 0.944 mW in sign-off run so4. That macro draws
@@ -542,20 +548,22 @@ checks that cover the findings have not run yet.
    the least Liberty figure of that kind on the grade's own workload, rounded up to 0.1 mW,
    and the record of the grade's first sign-off run gives both. Mended in the
    specification.", "drop analysis of ``lvp_1g``; the power report in that run's
-   record", "open"
+   record", "passed: so22, least Liberty power 1.001 mW for a value macro and 0.994 mW for
+   a metadata macro, so 0.7 and 0.1 mW are added (1.70 and 1.09 mW at least)"
    "GS3", "Routing was to start when placed timing is 'within 5% of the period', which
    reads as a worst slack of at least -50 ps or of at least +50 ps, at a corner and with
    derates not named.", "low", "Worst setup slack at placement, at SS with on-chip
    variation and uncertainty, of -50 ps or better, and no overflow in global routing.
    Mended in the specification.", "placement timing in the records of the grade's layout
-   runs", "open"
+   runs", "passed: +102.6 ps placed (gr1)"
    "GS4", "Every bank channel was to keep 'free rows' after the clock tree, with no
    measure, so no check can fail it. A channel with one free site passes, and the hold
    repair of its 118 macro inputs then has no room.", "medium", "After the clock tree,
    each channel keeps free sites for one hold buffer on each of its bank's 118 macro
    inputs, and the free area of each channel is reported. Mended in the
-   specification.", "floorplan check of the grade, to be seen to fail on a channel filled
-   by a planted blockage", "open"
+   specification.", "utilisation report of the grade (``make grade-utilisation``), seen to fail on a
+   channel filled in a copy of the tree's DEF (``make grade-utilisation-faults``)",
+   "passed: least room 157.5 um2 in bank 2 (gr2)"
    "GS5", "The growth over release 1.3 was to be counted by cause (upsizing, buffers,
    hold buffers, spares), from no stated baseline. Release 1.3 holds 1,170 spare cells, 50
    of them taken as the freeze's logic, which the grade synthesises. Counted by instance
@@ -565,13 +573,14 @@ checks that cover the findings have not run yet.
    included), repair buffers, clock tree, hold buffers, spares not taken. The growth is
    given in um2 and in points, the classes add up to the whole difference, and a cell in
    no class fails the report. Mended in the specification.", "utilisation check of the
-   grade; its run record", "open"
+   grade; its run record", "passed: classes add up, no cell in no class (gr2); a planted
+   cell of no class caught (so22's faults)"
    "GS6", "The plan keeps the placed cells 'near the size of release 1.2 (about 54,000
    with spares)', while its review projects a cell area 5 to 10% larger. A count of 58,000
    passes the one and fails the other, and 'near' has no bound.", "low", "The count has no
    target beyond the locked ceiling of 100,000 cells and is reported with the growth by
    class. Mended in the specification.", "cell count in the sign-off report of
-   ``lvp_1g``", "open"
+   ``lvp_1g``", "reported: 55,134 placed cells (gr2)"
    "GS7", "The supply pins were to be those of release 1.3, and the LEF was to differ
    from that of release 1.3 in obstructions at most, yet no check is named for either.
    The frozen check's ``pins`` item compares the shapes of the ports, and the sign-off's
@@ -579,8 +588,11 @@ checks that cover the findings have not run yet.
    M9 VDD strap could pass every check.", "medium", "Move one M9 VDD strap on a copy of
    the grade's layout and run the frozen check of ``lvp_1g``. If it does not fail, the
    grade's hand-off check compares the supply pins of its LEF with those of release 1.3
-   and fails on any difference. Not mended: it needs that trial first.", "the planted
-   strap move", "open"
+   and fails on any difference. The trial was not made, since the project does not test
+   the sign-off command's own checks; the comparison was written instead.",
+   "``make grade-supply-pins``, seen to fail on one VDD strap moved in a copy of the LEF
+   (fault of ``lvp_1g``)", "passed: VDD and VSS equal to release 1.3's, 22 and 23 shapes
+   (gr2)"
    "GS8", "Synthesised from the RTL of release 1.3, the freeze may again reach the start
    of the counters' carry chains from one core copy register, the case that cost release
    1.3 86.6 ps of slack until it made ten copies of that register. A timing patch that
@@ -588,9 +600,18 @@ checks that cover the findings have not run yet.
    registers that match no name.", "low", "A copy of a register for its load or distance
    is made by the flow, which equivalence takes as a cloned register, and never by a
    timing patch. Mended in the specification.", "RTL proof; equivalence of the grade's
-   netlist with its RTL", "open"
+   netlist with its RTL", "no timing patch was written; equivalence passed in so22"
    "GS9", "Each change of a timing patch was to come 'with the path that called for it',
    in no stated form, so a change whose path never failed cannot be told from one that
    was needed.", "low", "The record gives for each change the start and end points of its
    path and the path's setup slack at placement before and after the change. Mended in
-   the specification.", "reading of the grade's timing record", "open"
+   the specification.", "reading of the grade's timing record", "no timing patch was written"
+   "GS10", "The scan chains are stitched again after the tree, and the walk back from
+   ``scan_out`` to the buffer that the last flop drives may pass a repair buffer that also
+   feeds logic, moving that logic to the new last flop. The grade's first layout (gr1) had
+   three registers of ``u_return.return_west_value`` wired to ``u_bank1.read_value[3]`` in
+   place of ``read_value[30]``.", "high", "The walk stops at the first net with a load
+   beside the chain's (``flow/post_tree.tcl``). Release 1.0's flow through the tree
+   rebuilds byte for byte with it.", "``equiv`` and ``gatesim`` of sign-off, and ``make
+   equivalence``, which found it in so21", "passed: gr2, ``equiv`` 6 of 6 and ``gatesim``
+   24 of 24 in so22"

@@ -589,3 +589,80 @@ waits for the write to complete, reads the ten counters, and writes CTRL with
 bit [3] clear. Events whose count edges fall while the counters are frozen are
 not counted later, so a set of counters read this way lacks the events of the
 frozen interval.
+
+Release 2.0
+-----------
+
+Release 2.0 is the block for the 1.0 GHz grade of the core, laid out anew
+from the RTL of release 1.3 (run gr2). It drops into the slot of the 900 MHz
+block unchanged: the LEF of release 2.0 holds the same lines as that of
+release 1.3, pins and supply pins included, so only the views differ. The
+views of release 2.0, and its spare map, are kept in ``handoff/release_2.0/``,
+and ``make grade-handoff`` builds them with the stream, netlist and
+parasitics in ``build/grade/handoff``. The top is timed with the views of the
+grade and the constraints of ``handoff/release_2.0/constraints``, whose
+``clk`` period is 1,000 ps in ``func``. The crossings between ``clk`` and
+``pclk`` and the reset bounds are one core period, 1.000 ns.
+
+Port timing at 1.0 GHz, worst slack of each port group in flat timing of the
+layout of run gr2 with the grade's constraints (``build/grade/handoff/flat``):
+
+======== ============ ============== ============== ==============
+Group    Budget       Setup SS (ps)  Hold SS (ps)   Hold FF (ps)
+======== ============ ============== ============== ==============
+``disp`` 445 ps in    +295.1         +48.9          +17.5
+``wb``   555 ps in    +186.5         +41.7          +13.8
+``lsu``  600 ps in    +136.4         +45.1          +15.3
+``ren``  500 ps out   +285.2         +100.3         +47.1
+``apb``  5 ns in      +4,263.1       +43.4          +12.4
+``apb``  5 ns out     +4,779.6       +107.6         +53.7
+``scan`` 500 ps in    +223.8         +34.5          +9.6
+``scan`` 500 ps out   +299.4         +88.9          +42.6
+======== ============ ============== ============== ==============
+
+The clock check on the extracted wires of the layout of run gr2 gives:
+
+====== ====== ============ ========= ============= ========= ==================
+Clock  Corner Registers    Mean (ps) Range (ps)    Skew (ps) Port offset (ps)
+====== ====== ============ ========= ============= ========= ==================
+clk    SS     10,470       290.1     269.7 - 302.4 32.7      20.2
+clk    FF     10,470       175.2     162.5 - 191.3 28.8      12.5
+pclk   SS     377          154.7     150.2 - 158.7 8.5       3.5
+pclk   FF     377          86.3      84.7 - 90.9   6.2       4.0
+====== ====== ============ ========= ============= ========= ==================
+
+The registers count the 130 spare flops, which sit on ungated ``clk`` leaves.
+Every macro clock pin leads the earliest register that launches into it, by
+6.7 ps or more at FF and 30.1 ps or more at SS. The constraints of release 2.0
+count the port budgets from these arrivals:
+
+======== ========================== =========================== ==============================================
+Corner   ``clk`` early / late (ps)  ``pclk`` early / late (ps)  Register nearest the ``clk`` mean
+======== ========================== =========================== ==============================================
+SS       266.94 / 313.06            141.06 / 168.35             ``u_bank7.u_entry3.meta[26]``
+TT       199.06 / 232.25            101.28 / 120.13             ``u_bank1.u_entry2.value[36]``
+FF       162.51 / 187.75            79.23 / 93.43               ``u_bank5.request_row[4]``
+======== ========================== =========================== ==============================================
+
+Through the views of release 2.0, the worst setup and hold slack of every port
+group agrees with flat timing of the layout of run gr2 within 1.02 ps at every
+corner and in both modes (``make grade-abstract-check``).
+
+On the testbench's workload at 1.0 GHz, sign-off run so22 gives 38.07 mW
+for the block, 25.35 mW of it in the 16 macros (their Liberty power with
+0.7 mW added to each value macro and 0.1 mW to each metadata macro, so that
+each carries at least the 1.67 and 1.0 mW of the specification), 3.41 mW in
+the clock network and 2.16 mW of leakage. The static drop from the bump feed
+points of the integration notes is 1.56% on VDD and 2.55% on VSS, against the
+3% limit; release 1.3 had 1.61% and 1.48% at its lower load. The grid is
+that of release 1.3, unchanged.
+
+The chains are stitched anew: chains 0 to 7 hold 1,292 or 1,293 flops and
+chain 8, on ``pclk``, holds 375 (``make grade-chains``). The 1,170 spare cells
+stand in 65 clusters of the kinds of release 1.2, 57 on a grid over the logic
+and one in each bank channel, with their inputs tied and their flops on 49
+ungated ``clk`` leaves, on no chain; no placed cell is farther than 13.6 um
+from a cluster (``make grade-distance``). Their map, with the access point of
+every pin, is ``handoff/release_2.0/lvp_spares.txt``. The spares of release 2.0
+are placed before routing and are not those of release 1.3, so a change of
+release 1.3 in metal is planned again for release 2.0 from its own map.

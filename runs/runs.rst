@@ -2,16 +2,16 @@ Layout runs
 ===========
 
 Each run below was made on the working tree before it was committed, on
-2026-12-20, eco4 to so18 on 2026-12-21, and so19 and so20 on 2026-12-21
-and 2026-12-22. Setup slack is the worst at the slow corner and hold slack the
-worst at the fast corner, as the flow's own reports give them at the last
-stage reached (placement estimates at the tree, global routes at global
-routing, extracted wires after detailed routing). No run had a failing
-endpoint but fz1 and fz2, so every other total negative slack was 0; that
-of fz1 and fz2 was not recorded. Overflow counts the tracks
+2026-12-20, eco4 to so18 on 2026-12-21, so19 and so20 on 2026-12-21 and
+2026-12-22, and gr1 to so22 on 2026-12-22. Setup slack is the worst at the
+slow corner and hold slack the worst at the fast corner, as the flow's own
+reports give them at the last stage reached (placement estimates at the tree,
+global routes at global routing, extracted wires after detailed routing). No
+run had a failing endpoint but fz1 and fz2, so every other total negative
+slack was 0; that of fz1 and fz2 was not recorded. Overflow counts the tracks
 over the adjusted capacity, the most that global routing reported in the run
-(before or after its repairs). Runs so1 to so4 are the sign-off command's,
-and their slacks are its own.
+(before or after its repairs). Runs so1 to so4 are the sign-off command's, and
+their slacks are its own.
 
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 Run     Stage reached           Setup ps   TNS    Hold ps    Overflow  DRC                              Area                       Tree
@@ -91,6 +91,10 @@ fz9     freeze on sp1           +97.8      0      +8.9       --        router 0 
 so18    sign-off of fz9         +105.8     0      +7.2       --        rebuilt and record failed        cells 8,560 um2, 52.8 %    546e2e0
 so19    lvp_freeze recorded     +105.8     0      +7.2       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    9727016
 so20    release, lvp_freeze     +105.8     0      +7.2       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    9727016
+gr1     grade, GDS              +92.5      0      +9.6       0         router 0                         55,086 cells, 52.55 %      0e4bac7
+so21    sign-off of gr1         passed     0      passed     --        equiv, gatesim failed; stopped   --                         43ee804
+gr2     grade, GDS              +95.6      0      +9.8       0         router 0                         55,134 cells, 52.63 %      f317fad
+so22    lvp_1g recorded         SO22SETUP  0      SO22HOLD   --        SO22DRC                          cells 8,666 um2, 52.6 %    e05f79a
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -147,4 +151,5 @@ Record                         Runs
 ``release_1.2.rst``            so16 and so17: the release of release 1.2
 ``fz9_freeze.rst``             fz1 to fz9, so18: the counter freeze of release 1.3
 ``release_1.3.rst``            so19 and so20: the release of release 1.3
+``gr2_grade.rst``              gr1, so21, gr2, so22: the 1.0 GHz grade of release 2.0
 =============================  ====================================================
