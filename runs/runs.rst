@@ -94,7 +94,7 @@ so20    release, lvp_freeze     +105.8     0      +7.2       --        routing 0
 gr1     grade, GDS              +92.5      0      +9.6       0         router 0                         55,086 cells, 52.55 %      0e4bac7
 so21    sign-off of gr1         passed     0      passed     --        equiv, gatesim failed; stopped   --                         43ee804
 gr2     grade, GDS              +95.6      0      +9.8       0         router 0                         55,134 cells, 52.63 %      f317fad
-so22    lvp_1g recorded         SO22SETUP  0      SO22HOLD   --        SO22DRC                          cells 8,666 um2, 52.6 %    e05f79a
+so22    lvp_1g recorded         +101.2     0      +9.9       --        routing 0, DRC 0; faults failed  cells 8,666 um2, 53.1 %    e05f79a
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
