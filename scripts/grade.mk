@@ -51,26 +51,10 @@ endif
 
 grade-src: $(GRADE_SRC)/applied
 
-grade-synth: $(GRADE_SRC)/applied
-	$(GRADE_MAKE) synth
-
-grade-floorplan: $(GRADE_SRC)/applied
-	$(GRADE_MAKE) floorplan
-
-grade-place: $(GRADE_SRC)/applied
-	$(GRADE_MAKE) place
-
-grade-cts: $(GRADE_SRC)/applied
-	$(GRADE_MAKE) cts
-
-grade-grt: $(GRADE_SRC)/applied
-	$(GRADE_MAKE) grt
-
-grade-route: $(GRADE_SRC)/applied
-	$(GRADE_MAKE) route
-
-grade-final: $(GRADE_SRC)/applied
-	$(GRADE_MAKE) final
+# the flow's stage targets with the grade's settings
+GRADE_STAGES := synth floorplan place cts grt route final
+$(addprefix grade-,$(GRADE_STAGES)): grade-%: $(GRADE_SRC)/applied
+	$(GRADE_MAKE) $*
 
 # the routed layout of the grade, under the names that sign-off reads
 GRADE_OUTPUTS = $(addprefix $(GRADE_DIR)/$(DESIGN_NAME).,odb def v gds)
