@@ -116,7 +116,7 @@ signoff:
 	$(MAKE) --no-print-directory release-900 > build/release-900.log 2>&1 & chain=$$!; \
 	$(MAKE) --no-print-directory release-grade FLOW_THREADS=$(GRADE_THREADS) > build/release-grade.log 2>&1 || status=1; \
 	wait $$chain || status=1; \
-	tail -5 build/release-900.log build/release-grade.log; \
+	tail -n 5 build/release-900.log build/release-grade.log; \
 	$(MAKE) --no-print-directory release-hashes || status=1; \
 	$(MAKE) --no-print-directory freeze-synth || status=1; \
 	$(MAKE) --no-print-directory spare-map || status=1; \
