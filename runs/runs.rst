@@ -3,7 +3,7 @@ Layout runs
 
 Each run below was made on the working tree before it was committed, on
 2026-12-20, eco4 to so18 on 2026-12-21, so19 and so20 on 2026-12-21 and
-2026-12-22, and gr1 to so22 on 2026-12-22. Setup slack is the worst at the
+2026-12-22, and gr1 to so24 on 2026-12-22. Setup slack is the worst at the
 slow corner and hold slack the worst at the fast corner, as the flow's own
 reports give them at the last stage reached (placement estimates at the tree,
 global routes at global routing, extracted wires after detailed routing). No
@@ -95,6 +95,8 @@ gr1     grade, GDS              +92.5      0      +9.6       0         router 0 
 so21    sign-off of gr1         passed     0      passed     --        equiv, gatesim failed; stopped   --                         43ee804
 gr2     grade, GDS              +95.6      0      +9.8       0         router 0                         55,134 cells, 52.63 %      f317fad
 so22    lvp_1g recorded         +101.2     0      +9.9       --        routing 0, DRC 0; faults failed  cells 8,666 um2, 53.1 %    e05f79a
+so23    release, lvp_freeze     +105.8     0      +7.2       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    cd8e7ec
+so24    release, lvp_1g         +101.2     0      +9.9       --        routing 0, DRC 0                 cells 8,666 um2, 53.1 %    cd8e7ec
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -152,4 +154,5 @@ Record                         Runs
 ``fz9_freeze.rst``             fz1 to fz9, so18: the counter freeze of release 1.3
 ``release_1.3.rst``            so19 and so20: the release of release 1.3
 ``gr2_grade.rst``              gr1, so21, gr2, so22: the 1.0 GHz grade of release 2.0
+``release_2.0.rst``            so23 and so24: the release of both products
 =============================  ====================================================
