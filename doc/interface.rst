@@ -181,7 +181,7 @@ and signed bit. A load crosses its word when offset plus size in bytes exceeds
 
 A load hits when an entry holds its key, no store slot or free of the same cycle
 clears that entry, the load does not cross its word, and the CVU enable of the
-core copy is set in cycle n+1. The register and index returned are those the
+core copy is set in cycle n. The register and index returned are those the
 entry held before any insert of the same cycle. A store slot clears every valid
 entry of its word, or of its line when ``lsu_st_line`` is set. A free clears
 every valid entry that names its register.
@@ -193,8 +193,9 @@ store slot of the same cycle covers its word (directly or by line), or when a
 free of the same cycle names ``lsu_ins_preg``. Otherwise it is written, and its
 entry is chosen in this order: the entry its load hit, the lowest entry that was
 invalid before the cycle's clears, the entry at the round-robin pointer. The
-pointer advances by one, modulo ``CVU_ENTRIES``, only when its entry is used.
-The pointer resets to 0 and every entry to invalid.
+pointer advances by one, modulo ``CVU_ENTRIES``, only when an insert is placed
+by the pointer. The pointer resets to 0 and every entry to invalid. A disable
+keeps the pointer.
 
 ================================================================ ===========================================================
 Requests that meet (one cycle unless stated)                     Outcome
@@ -226,7 +227,7 @@ insert in cycle n, load of its key in cycle n+1                  the load hits
 insert in cycle n, store of its word in cycle n+1                the entry is cleared, loads from cycle n+1 on miss
 free presented in cycle n, load of an entry naming it            misses when presented in cycle n or later. Loads presented
                                                                  up to cycle n-1 may still hit, answered up to cycle n+2.
-CVU enable clear in the search cycle n+1                         every entry is invalidated, searches miss, inserts drop
+CVU enable clear in the presenting cycle n                       every entry is invalidated, searches miss, inserts drop
 insert with ``lsu_ins_slot`` 3 or its load slot not valid        ignored and not counted
 ================================================================ ===========================================================
 
@@ -278,11 +279,13 @@ Port             Dir   Width  Edge   Description
 A transfer is taken at its setup edge, the first ``pclk`` edge at which
 ``apb_psel`` is 1 for it. The outputs come from ``pclk`` registers, because the
 APB input and output budgets each take half the period. A transfer without wait
-states therefore completes at the end of its first access cycle. A transfer
-with wait states completes within 16 ``pclk`` cycles of its setup edge while
-``clk`` runs. An access phase whose setup edge fell in the APB reset is taken at
-its first edge after the reset, which then serves as its setup edge, so it
-completes one cycle later at the earliest.
+states therefore completes at the end of its first access cycle. A transfer with
+wait states completes within 16 ``pclk`` cycles of its setup edge while ``clk``
+runs. While ``clk`` is stopped, register reads and error answers complete as
+usual, and CTRL and THRESHOLD writes and counter reads wait and complete within
+16 ``pclk`` cycles after ``clk`` runs again. An access phase whose setup edge
+fell in the APB reset is taken at its first edge after the reset, which then
+serves as its setup edge, so it completes one cycle later at the earliest.
 
 ============================ ========================================= ==========================================
 Address                      Read                                      Write
@@ -348,13 +351,13 @@ value is at least the count of events whose edges lie four or more ``clk``
 cycles before the setup edge. The snapshot is taken at the ``clk`` edge after
 the one at which the acknowledge rises. Because the acknowledge passes a
 two-flop synchroniser and ``apb_pready`` comes from a register, that edge lies
-no later than the ``pclk`` edge two before the one at which ``apb_pready`` rises,
-so the
-value is at most the count of events whose edges come no later than that
-``pclk`` edge. When no event occurs from four ``clk`` cycles before the setup
-edge until the completion, the value is exact. A snapshot taken at a ``clk``
-edge holds every event whose count edge comes before that edge, and none
-other.
+no later than the ``pclk`` edge two before the one at which ``apb_pready``
+rises, so the value is at most the count of events whose edges come no later
+than that ``pclk`` edge. When no event occurs from four ``clk`` cycles before
+the setup edge until the completion, the value is exact. A read answered with
+``apb_pslverr`` 0 across a core reset returns the count from that reset on,
+which may be 0. A snapshot taken at a ``clk`` edge holds every event whose count
+edge comes before that edge, and none other.
 
 Counter freeze
 ~~~~~~~~~~~~~~
@@ -444,7 +447,7 @@ Between the setup edge and the completion of a write, the edge at which the
 core copy changes is free. A counter takes the freeze in the cycle that ends at
 its count edge. A lookup takes its enable in cycle t+1 and its
 threshold and stride disable in cycle t+5, and a search or insert takes its CVU
-enable in cycle n+1. Every field taken in a cycle after the edge at which the
+enable in cycle n. Every field taken in a cycle after the edge at which the
 core copy changes comes from the new word, and every field taken in a cycle
 before it from the old one. A lookup may therefore take the enable of one word
 and the threshold and stride disable of the next. Its threshold and stride
@@ -516,7 +519,9 @@ With the counter freeze set in CTRL, the counters count from 0 after the reset,
 as in release 1.2, until the core copy holds the word again. Let Ec be the
 first ``clk`` edge after E1 at which the loop carries the word to the core copy.
 Under the same conditions it lies no later than 16 ``pclk`` cycles after E1,
-and so before E257, and it is free within that window. Events whose count
+and so before E257, and it is free within that window. In general Ec lies no
+later than 16 ``pclk`` cycles after the latest of E1, P2 and the setup edge of
+the newest CTRL or THRESHOLD write. Events whose count
 edges come no later than Ec are counted, and later ones are dropped while the
 freeze stays set. A freeze
 written while the APB side sees the core in reset, or a waiting write that the

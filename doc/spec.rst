@@ -199,7 +199,8 @@ other stride     ``max(wb_conf - 1, 0)``           ``d[15:0]`` if it fits, unkno
                                                    else 0                  else ``wb_class``
 ================ ================================= ======================= ==================================================
 
-A load that always returns one value is therefore classed last at its second
+When each lookup of the load follows the training of its previous result, a
+load that always returns one value is therefore classed last at its second
 result and reaches confidence 2 at its third. A load with a constant non-zero
 stride is classed stride at its third result and reaches confidence 2 at its
 fourth. With the default threshold of 2, taken from the reference's section
