@@ -121,8 +121,11 @@ pclk   FF     373          96.2      94.7 - 98.9   4.2       1.5
 Every macro clock pin leads the earliest register that launches into it, by
 10.3 ps or more at FF and 16.5 ps or more at SS.
 
-``rst_n`` and ``presetn`` assert asynchronously and are released inside the
-block through two-flop synchronisers. After ``rst_n`` rises, let E0 be the
+``rst_n`` and ``presetn`` are asynchronous and pass a two-flop synchroniser
+on their own clock for both edges (from release 1.4 and 2.1; earlier releases
+asserted them asynchronously). A reset acts only while its clock runs, takes
+effect at the second edge after the one that samples it low, and must be held
+low for two periods of its clock to be seen for certain. After ``rst_n`` rises, let E0 be the
 first ``clk`` edge at which it is sampled high. The block takes its first core
 input at E2. Lookups captured at E2 to E256 are answered without a grant,
 during the metadata sweep, and the lookup captured at E257 is the first that

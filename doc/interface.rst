@@ -34,8 +34,8 @@ Port          Dir   Width  Edge   Description
 ============= ===== ====== ====== ==================================================================
 ``clk``       in    1      west   core clock, 1.111 ns in functional mode, 10 ns in shift
 ``pclk``      in    1      west   APB clock, 10 ns, asynchronous to ``clk``
-``rst_n``     in    1      west   core reset, active low, asserted asynchronously
-``presetn``   in    1      west   APB reset, active low, asserted asynchronously
+``rst_n``     in    1      west   core reset, active low, asynchronous, synchronised to ``clk``
+``presetn``   in    1      west   APB reset, active low, asynchronous, synchronised to ``pclk``
 ``scan_en``   in    1      west   scan shift enable, also the test enable of every clock gate
 ``scan_in``   in    9      west   chain inputs, [7:0] on ``clk``, [8] on ``pclk``
 ``scan_out``  out   9      west   chain outputs, [7:0] on ``clk``, [8] on ``pclk``
@@ -291,8 +291,8 @@ serves as its setup edge, so it completes one cycle later at the earliest.
 Address                      Read                                      Write
 ============================ ========================================= ==========================================
 0x00 CTRL                    no wait. Fields as in the CTRL table.     waits until the core copy holds the word,
-                                                                       no wait in core reset. Bits [31:4] are
-                                                                       ignored.
+                                                                       in core reset until no round is in
+                                                                       flight. Bits [31:4] are ignored.
 0x04 THRESHOLD               no wait. [2:0] threshold, other bits 0    as CTRL. Bits above [2] are ignored.
 0x10 + 4k, k = 0 to 9        waits for a fresh snapshot and returns    no wait, no effect, ``apb_pslverr`` 1
 COUNTER k                    it. In core reset no wait, ``apb_prdata``
@@ -463,6 +463,16 @@ Resets
 Each reset acts on its own domain alone. No port takes a request while the
 logic behind it is in reset.
 
+Each reset reaches its domain through a two-flop synchroniser on the domain's
+clock, so the reset that the domain's flops see changes only at an edge of
+that clock, and a reset acts only while that clock runs. Let EA be the first
+``clk`` edge at which ``rst_n`` is sampled low, and PA the first ``pclk`` edge
+at which ``presetn`` is sampled low. An edge close to a change of a reset may
+sample either level. A reset takes effect at the second edge after the one
+that samples it, EA+2 or PA+2. A low pulse resets its domain when an edge
+samples it low: a pulse of two periods of the domain's clock or longer always
+does, and a shorter one may be missed.
+
 Let E0 be the first ``clk`` edge at which ``rst_n`` is sampled high. Every core
 flop is reset at each edge up to and including E1, and E2 is the first edge at
 which a core input is registered. P0, P1 and P2 are the same edges on ``pclk``
@@ -500,32 +510,37 @@ counters             0, counting until the core copy holds a    kept, and frozen
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
-At the first ``clk`` edge at which ``rst_n`` is low, every core flop is reset.
-From that edge all ``ren_`` and ``ren_cvu_`` outputs are 0 until the first
-results after E2. Lookups, trainings, searches and frees in flight are lost, and
-so are the queues, the CVU entries and the counters. The core copy becomes
-predict and CVU disabled with threshold 2, stride disable 0 and counter freeze
-0. The request and acknowledge loop restarts and the core copy holds the APB registers' word again
-before E257, provided ``presetn`` is high and no control write is in progress.
-Inserts registered before E257 are therefore written or dropped depending on
-when the word arrives. From E257 on, under the same conditions, every outcome
-is deterministic but the counter values when the freeze is set, as given
-below. The lookup registered at E2, the first after the reset, is
-not granted and makes no prediction whatever the word. The lookup registered at
-E257 is the first that can be granted, and under the same conditions it takes
-the stride disable that CTRL holds.
+Every core flop is reset at EA+2 and at each ``clk`` edge after it up to and
+including E1. The edges EA and EA+1 register inputs and give results as outside
+a reset. From EA+2 all ``ren_`` and ``ren_cvu_`` outputs are 0 until the first
+results after E2. Lookups, trainings, searches and frees in flight at EA+2 are
+lost, and so are the queues, the CVU entries and the counters. The core copy
+becomes predict and CVU disabled with threshold 2, stride disable 0 and counter
+freeze 0. The request and acknowledge loop restarts and the core copy holds the
+APB registers' word again before E257, provided ``presetn`` is high and no
+control write is in progress. Inserts registered before E257 are therefore
+written or dropped depending on when the word arrives. From E257 on, under the
+same conditions, every outcome is deterministic but the counter values when the
+freeze is set, as given below. The lookup registered at E2, the first after the
+reset, is not granted and makes no prediction whatever the word. The lookup
+registered at E257 is the first that can be granted, and under the same
+conditions it takes the stride disable that CTRL holds.
+
+After a core reset the core copy takes only a round of the loop launched after
+E1, and no round is launched while the APB side sees the core in reset. Let Ec
+be the first ``clk`` edge after E1 at which the loop carries a word to the core
+copy. It lies no later than 16 ``pclk`` cycles after the latest of E1, P2 and
+the setup edge of the newest CTRL or THRESHOLD write, so under the same
+conditions before E257, and it is free within that window. From the completion
+of a write answered as in the core reset, the core copy holds only the reset's
+default word, the written word or a newer one.
 
 With the counter freeze set in CTRL, the counters count from 0 after the reset,
-as in release 1.2, until the core copy holds the word again. Let Ec be the
-first ``clk`` edge after E1 at which the loop carries the word to the core copy.
-Under the same conditions it lies no later than 16 ``pclk`` cycles after E1,
-and so before E257, and it is free within that window. In general Ec lies no
-later than 16 ``pclk`` cycles after the latest of E1, P2 and the setup edge of
-the newest CTRL or THRESHOLD write. Events whose count
+as in release 1.2, until the core copy holds the word again. Events whose count
 edges come no later than Ec are counted, and later ones are dropped while the
 freeze stays set. A freeze
 written while the APB side sees the core in reset, or a waiting write that the
-reset overtakes, completes without wait states and takes hold at Ec in the same
+reset overtakes, is answered as in reset and takes hold at Ec in the same
 way. Every counter read that completes with ``apb_pslverr`` 0 after the reset
 then returns that count exactly, the first included, even when its own round is
 the one that carries the word, since its snapshot is taken at the edge after
@@ -535,11 +550,13 @@ from E257 on that is not deterministic.
 
 The APB side keeps running. CTRL and THRESHOLD keep their values, so a CTRL
 read returns the stride disable as written before the reset. While the
-APB side sees the core in reset, a write to CTRL or THRESHOLD completes without
-wait states and reaches the core after the reset, and a counter read completes
-without wait states with ``apb_pslverr`` 1 and ``apb_prdata`` 0. The APB side
-sees the core reset through a synchroniser, from two or three ``pclk`` edges
-after ``rst_n`` falls until two or three ``pclk`` edges after E1. A transfer
+APB side sees the core in reset, a write to CTRL or THRESHOLD is answered as in
+reset: it completes once no round of the loop is in flight, within eight
+``pclk`` cycles of its setup edge, and reaches the core after the reset. A
+counter read completes without wait states with ``apb_pslverr`` 1 and
+``apb_prdata`` 0. The APB side sees the core reset through a synchroniser, from
+two or three ``pclk`` edges after EA+1 until two or three ``pclk`` edges after
+E1. A transfer
 whose setup edge or wait falls within three ``pclk`` cycles of either change
 may be answered either way. A waiting transfer that the core reset overtakes
 completes as in reset.
@@ -547,9 +564,11 @@ completes as in reset.
 ``presetn`` alone
 ~~~~~~~~~~~~~~~~~
 
-At the first ``pclk`` edge at which ``presetn`` is low, the APB registers take
-their reset values, any transfer in progress is abandoned and the APB outputs
-become 0. No transfer is taken up to and including P1. The core domain keeps
+At PA+2 and at each ``pclk`` edge after it up to and including P1, the APB
+registers take their reset values. The edges PA and PA+1 take and complete
+transfers as outside a reset. Any transfer in progress at PA+2 is abandoned,
+and from PA+2 the APB outputs are 0. No transfer is taken from PA+2 up to and
+including P1. The core domain keeps
 running with its current core copy, and the counters keep counting. The loop
 restarts after P1 and carries the disabled word with threshold 2 and stride
 disable 0 to the core no later than 16 ``pclk`` cycles after P2. The edge at
@@ -581,13 +600,12 @@ not refused during or after ``rst_n``. Both resets together act as each alone.
 Scan
 ----
 
-``scan_en`` must be 0 in functional use. While it is 1, every flop except the
-flops of the reset synchronisers shifts along its chain at each rising edge of
-its clock, every clock gate is open, and the macros may be clocked with
-arbitrary inputs. The functional outputs are not defined during shift, and the
-state of the flops and macros is not defined after it. Both resets must be
-applied before functional use is resumed. Shift does not depend on the levels of
-``rst_n`` and ``presetn``.
+``scan_en`` must be 0 in functional use. While it is 1, every flop shifts along
+its chain at each rising edge of its clock, every clock gate is open, and the
+macros may be clocked with arbitrary inputs. The functional outputs are not
+defined during shift, and the state of the flops and macros is not defined
+after it. Both resets must be applied before functional use is resumed. Shift
+does not depend on the levels of ``rst_n`` and ``presetn``.
 
 ``scan_out`` carries no functional meaning, and in the RTL it is held at 0 and
 ``scan_in`` is not read. After scan insertion, ``scan_in[k]`` feeds chain k and

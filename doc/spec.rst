@@ -344,11 +344,14 @@ after either reset.
 Resets and initialisation
 -------------------------
 
-``rst_n`` resets the core domain and ``presetn`` the APB domain. Both assert
-asynchronously and are released through ``lvp_reset_sync``, two flops per
-domain. These are the only flops with an asynchronous reset. Every other flop
-resets synchronously from the synchronised reset, so that every flop can become
-an ASAP7 scan flop, which has no reset pin.
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each passes
+``lvp_reset_sync``, a two-flop synchroniser on its domain's clock, for both its
+assertion and its release, so the reset that the domain's flops see changes
+only at an edge of that clock and its distribution is timed like any other
+path. No flop has an asynchronous reset. Every flop resets synchronously from
+the synchronised reset, so that every flop can become an ASAP7 scan flop, which
+has no reset pin. A reset sampled low at an edge EA resets every flop of its
+domain at EA+2, as the interface specification gives under "Resets".
 
 Let E0 be the first ``clk`` edge at which ``rst_n`` is sampled high. Every core
 flop is held in reset up to and including E1, and E2 is the first edge at which
@@ -627,8 +630,7 @@ for.
 Scan
 ----
 
-Every flop except the reset synchronisers becomes a mux-D scan flop after the
-floorplan, and the chains are stitched by location after global placement.
+Every flop becomes a mux-D scan flop after the floorplan, and the chains are stitched by location after global placement.
 There are eight chains on ``clk`` (``scan_in[7:0]``, ``scan_out[7:0]``) and one
 on ``pclk`` (``scan_in[8]``, ``scan_out[8]``). No chain mixes clocks, and none
 ends on the first stage of a synchroniser. Every clock gate takes ``scan_en`` on

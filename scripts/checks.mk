@@ -21,7 +21,7 @@ SCAN_NETLIST = $(CHECK_NETLIST)
 SCAN_OUT = $(CHECKS_DIR)/scan
 include tools/scan.mk
 
-.PHONY: own-checks vt-check utilisation-check latency-check floorplan-check four-state-check
+.PHONY: own-checks vt-check utilisation-check latency-check floorplan-check four-state-check reset-check
 
 vt-check:
 	python3 scripts/check_vt_mix.py --def $(CHECK_DEF) --platform-dir $(PLATFORM_DIR) $(CHECK_MACRO_LEFS)
@@ -44,6 +44,10 @@ floorplan-check:
 CHECK_RTL ?= rtl
 four-state-check:
 	bash tests/xcheck/run.sh $(CHECK_RTL)
+
+# each synchronised reset changes only at an edge of its own clock
+reset-check:
+	bash tests/reset/run.sh $(CHECK_RTL)
 
 # every check runs, and any failure fails the target at the end
 OWN_CHECKS := scan-shift vt-check utilisation-check latency-check floorplan-check four-state-check

@@ -56,9 +56,9 @@
       "+test=workload",
       "+test=priority+queue",
       "+test=classify+hit_value",
-      "+test=cvu+store_at_write",
+      "+test=cvu+store_at_write+reset_read_race",
       "+test=apb+freeze_reads+freeze_after_presetn",
-      "+test=core_reset+apb_reset",
+      "+test=core_reset+apb_reset+reset_write_race",
       "+test=stride_disable+freeze_full_traffic",
       "+test=stride_mid_traffic+freeze_mid_traffic",
       "+test=stride_resets+freeze_resets+freeze_reset_read",

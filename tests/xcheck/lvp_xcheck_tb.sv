@@ -129,14 +129,22 @@ module lvp_xcheck_tb;
     end
   end
 
-  // the first edge of each clock with its reset low
+  // Each reset passes a two-flop synchroniser, so the outputs are known from the second edge after the first
+  // one that samples the reset low.
+  int core_low_edges;
+  int apb_low_edges;
+
   always @(posedge clk) begin
-    if (rst_n === 1'b0)
+    if (rst_n === 1'b0 || core_low_edges > 0)
+      core_low_edges++;
+    if (core_low_edges >= 3)
       core_checked <= 1'b1;
   end
 
   always @(posedge pclk) begin
-    if (presetn === 1'b0)
+    if (presetn === 1'b0 || apb_low_edges > 0)
+      apb_low_edges++;
+    if (apb_low_edges >= 3)
       apb_checked <= 1'b1;
   end
 
