@@ -16,11 +16,15 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # typical-only memory views
-# the memories have a typical view alone, so their delays carry 10% in place of the 5% of the other cells
+# the memories have a typical view alone, so their delays carry 10% in place of the 5% of the other cells, and their setup and hold checks 10% more
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x34]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x34]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_256x34]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_256x34]
 
 # port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl
@@ -70,13 +74,14 @@ set_input_delay {*}$core_outside -max $scan_enable_input [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_en]
 
 # asynchronous resets, west
-# rst_n reaches only the asynchronous clear of the core reset synchroniser, whose output releases on a clk edge. Its assertion is bounded to one core period.
+# rst_n reaches only the data input of the core reset synchroniser's first stage, so the reset that the core sees changes on clk edges alone. The input delay gives the path a launching clock, and the maximum delay bounds it to one core period.
+set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports rst_n]
-# rst_n needs no hold or removal check, because a release close to a clk edge settles in the synchroniser's second stage
+# rst_n has no phase to clk, so a hold check on it means nothing. A change close to an edge settles in the synchroniser's second stage.
 set_false_path -hold -from [get_ports rst_n]
-# presetn reaches only the asynchronous clear of the apb reset synchroniser, whose output releases on a pclk edge. Its assertion is bounded to one core period.
+# presetn likewise reaches only the apb reset synchroniser's first stage
+set_input_delay {*}$apb_outside 0 [get_ports presetn]
 set_max_delay $crossing_delay -ignore_clock_latency -from [get_ports presetn]
-# presetn needs no hold or removal check, because a release close to a pclk edge settles in the synchroniser's second stage
 set_false_path -hold -from [get_ports presetn]
 
 # clk and pclk crossing

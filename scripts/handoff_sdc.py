@@ -7,7 +7,7 @@ from pathlib import Path
 HELPER = re.compile(r"^\s*source\s+/\S+\s*$")
 SHARED = re.compile(r"^\s*source\s+\[file join \[file dirname \[info script\]\] ((?:\S+ )*\S+)\]\s*$")
 OUTSIDE = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
-DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(-max|-min)\s+(.*)$")
+DELAY = re.compile(r"^(\s*)(set_input_delay|set_output_delay)\s+\{\*\}\$(\w+)\s+(?:(-max|-min)\s+)?(.*)$")
 
 
 # the first word of a Tcl line, with brackets and braces kept whole
@@ -98,9 +98,14 @@ def main():
             clock = outside[name]
             value, targets = first_word(rest.strip())
             sign = "+" if command == "set_input_delay" else "-"
-            arrival = f"{clock}_late" if side == "-max" else f"{clock}_early"
-            body.append(f"{indent}{command} -clock {clock} {side} [expr {{{expression(value)} {sign} ${arrival}}}]{targets}")
+            # a delay without -max or -min holds for both, so it becomes one line of each
+            for edge in [side] if side else ["-max", "-min"]:
+                arrival = f"{clock}_late" if edge == "-max" else f"{clock}_early"
+                body.append(f"{indent}{command} -clock {clock} {edge} [expr {{{expression(value)} {sign} ${arrival}}}]{targets}")
             continue
+        if any(re.search(rf"\${name}\b", line) for name in outside):
+            print(f"handoff_sdc: cannot rewrite: {line.strip()}")
+            return 1
         if "at_mean_arrival" in line or "mean_clock_arrival" in line or re.match(r"^\s*source\b", line):
             print(f"handoff_sdc: cannot rewrite: {line.strip()}")
             return 1
