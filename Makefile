@@ -50,6 +50,7 @@ endif
 include tests/stride_mutants/mutants.mk
 include tests/freeze_mutants/mutants.mk
 include tests/grade_mutants/mutants.mk
+include tests/reset_mutants/mutants.mk
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
@@ -79,68 +80,40 @@ early: $(PLACED_DEF)
 ci:
 	bash scripts/ci_steps.sh
 
-# The whole sign-off from a clean checkout, of both products. The 900 MHz
-# chain (release 1.0 to its stream and its timing ECO, the stride disable ECO
-# of release 1.1 on that layout, the spare cells of release 1.2 on that one,
-# the counter freeze of release 1.3 in metal on that one, and its hand-off
-# views) and the 1.0 GHz grade of release 2.0 (its layout from the RTL and its
-# views) build side by side, with FLOW_THREADS and GRADE_THREADS threads.
-# The built views of releases 1.0 to 1.3 are compared with their release
-# records, then each product is signed off in turn and checked by the
+# The whole sign-off from a clean checkout, of both products. Releases 1.4
+# (900 MHz) and 2.1 (1.0 GHz) are one layout, built from the RTL with
+# FLOW_THREADS threads, with a set of views for each product's constraints.
+# Each product is then signed off in turn, and the layout checked by the
 # project's own checks. Each step runs even when one before it fails, and any
 # failure fails the target at the end. The sign-off command refuses --record
 # beside --release, so SIGNOFF_ARGS="--release --record" makes a recording
-# run and then a release run of each configuration. The older releases are
-# signed off alone by signoff-1.2 and signoff-1.0-1.1.
+# run and then a release run of each configuration. Releases 1.0 to 1.3 and
+# release 2.0 are built and signed off by the targets of commit 9b9806a.
 SIGNOFF_ARGS ?=
 SIGNOFF_RUNS = $(if $(and $(filter --release,$(SIGNOFF_ARGS)),$(filter --record,$(SIGNOFF_ARGS))),\
   "$(filter-out --release,$(SIGNOFF_ARGS))" "$(filter-out --record,$(SIGNOFF_ARGS))","$(SIGNOFF_ARGS)")
-GRADE_THREADS ?= 6
 
-.PHONY: release-900 release-grade release-hashes
-release-900: freeze-eco freeze-handoff $(FREEZE_SRC)/applied
-
-release-grade: grade-handoff
-
-# releases 1.0 to 1.3 as their records give them: the netlists of releases
-# 1.0 to 1.2 and every view of release 1.3 but the stream, whose header
-# carries its write date
-release-hashes:
-	python3 scripts/release_hashes.py --check runs/release_1.0.rst $(ECO_DIR) $(DESIGN_NAME).v \
-	  --check runs/release_1.1.rst $(STRIDE_DIR) $(DESIGN_NAME).v --check runs/release_1.2.rst $(SPARE_DIR) $(DESIGN_NAME).v \
-	  --check runs/release_1.3.rst $(FREEZE_DIR)/handoff all
+.PHONY: release-layout
+release-layout: grade-handoff grade-handoff-900
 
 signoff:
 	mkdir -p build
 	status=0; \
-	$(MAKE) --no-print-directory release-900 > build/release-900.log 2>&1 & chain=$$!; \
-	$(MAKE) --no-print-directory release-grade FLOW_THREADS=$(GRADE_THREADS) > build/release-grade.log 2>&1 || status=1; \
-	wait $$chain || status=1; \
-	tail -n 5 build/release-900.log build/release-grade.log; \
-	$(MAKE) --no-print-directory release-hashes || status=1; \
-	$(MAKE) --no-print-directory freeze-synth || status=1; \
-	$(MAKE) --no-print-directory spare-map || status=1; \
-	$(MAKE) --no-print-directory stride-chains || status=1; \
-	$(MAKE) --no-print-directory spare-chains || status=1; \
-	$(MAKE) --no-print-directory freeze-map || status=1; \
-	$(MAKE) --no-print-directory freeze-chains || status=1; \
-	$(MAKE) --no-print-directory freeze-layers || status=1; \
-	for args in $(SIGNOFF_RUNS); do \
-	  signoff run signoff/lvp_freeze.toml -j $(FLOW_THREADS) $$args || status=1; \
-	done; \
-	$(MAKE) --no-print-directory freeze-own-checks || status=1; \
-	$(MAKE) --no-print-directory freeze-abstract-check || status=1; \
-	$(MAKE) --no-print-directory freeze-clock-check || status=1; \
+	$(MAKE) --no-print-directory release-layout > build/release-layout.log 2>&1 || status=1; \
+	tail -n 5 build/release-layout.log; \
 	$(MAKE) --no-print-directory grade-map || status=1; \
 	$(MAKE) --no-print-directory grade-chains || status=1; \
-	for args in $(SIGNOFF_RUNS); do \
-	  signoff run signoff/lvp_1g.toml -j $(FLOW_THREADS) $$args || status=1; \
+	for config in lvp_900 lvp_1g; do \
+	  for args in $(SIGNOFF_RUNS); do \
+	    signoff run signoff/$$config.toml -j $(FLOW_THREADS) $$args || status=1; \
+	  done; \
 	done; \
-	$(MAKE) --no-print-directory rtl-proof || status=1; \
 	$(MAKE) --no-print-directory grade-own-checks || status=1; \
 	$(MAKE) --no-print-directory grade-distance || status=1; \
-	$(MAKE) --no-print-directory grade-utilisation || status=1; \
+	$(MAKE) --no-print-directory utilisation-check CHECK_DEF=build/grade/lvp.def \
+	  CHECK_FLOORPLAN_LOG=build/grade/flow/logs/asap7/lvp/base/2_1_floorplan.log || status=1; \
 	$(MAKE) --no-print-directory grade-supply-pins || status=1; \
+	$(MAKE) --no-print-directory grade-abstract-check-900 || status=1; \
 	$(MAKE) --no-print-directory grade-abstract-check || status=1; \
 	$(MAKE) --no-print-directory grade-clock-check || status=1; \
 	exit $$status

@@ -1,13 +1,12 @@
 #!/bin/bash
 # Each landing: lock, design, bench, coverage and mutants in sign-off for
-# both products, release 1.3 and the 1.0 GHz grade of release 2.0, the lock
-# of releases 1.0 to 1.2, the grade's RTL proof and its planted faults, the
-# four-state checks, the mutants of the release 1.3 change and of the grade's
-# own bench runs, and the grade's flow through detailed placement with the
-# early sign-off on its DEF and the floorplan and scan check. The checks
-# read the legalised placement, because global placement alone still lets
-# cells overlap the keep-out. The two sign-offs of the RTL run side by side
-# with half the threads each.
+# both products, releases 1.4 and 2.1, the four-state and reset checks of
+# their RTL, the mutants of the release 1.3 change, of the grade's bench runs
+# and of the reset mends, and the layout's flow through detailed placement
+# with the early sign-off on its DEF and the floorplan and scan check. The
+# checks read the legalised placement, because global placement alone still
+# lets cells overlap the keep-out. The two sign-offs of the RTL run side by
+# side with half the threads each.
 # Every step runs even when one before it failed, and the tally comes last.
 set -u
 
@@ -65,31 +64,26 @@ grade_placed_def=build/grade/flow/results/asap7/lvp/base/3_5_place_dp.def
 
 step "release 1.3 sources: patched RTL and testbench" \
   make --no-print-directory freeze-src
-step "release 2.0 sources: release 1.3 with the grade's patches" \
+step "sources of releases 1.4 and 2.1: release 1.3 with the reset mends" \
   make --no-print-directory grade-src
 side_by_side \
-  "sign-off of release 1.3: lock, design, bench, coverage, mutants" \
-  "signoff run signoff/lvp_freeze.toml --only lock,design,bench,coverage,mutants -j $share --out build/signoff-ci-freeze" \
-  "sign-off of release 2.0: lock, design, bench, coverage, mutants" \
+  "sign-off of release 1.4: lock, design, bench, coverage, mutants" \
+  "signoff run signoff/lvp_900.toml --only lock,design,bench,coverage,mutants -j $share --out build/signoff-ci-900" \
+  "sign-off of release 2.1: lock, design, bench, coverage, mutants" \
   "signoff run signoff/lvp_1g.toml --only lock,design,bench,coverage,mutants -j $share --out build/signoff-ci-grade"
-step "sign-off of releases 1.0, 1.1 and 1.2: lock" \
-  bash -c "signoff run signoff/lvp.toml --only lock --out build/signoff-ci && signoff run signoff/lvp_eco.toml --only lock --out build/signoff-ci-eco && signoff run signoff/lvp_spare.toml --only lock --out build/signoff-ci-spare"
-step "RTL proof of release 2.0 against release 1.3" \
-  make --no-print-directory rtl-proof
-step "RTL proof fails on its planted faults" \
-  make --no-print-directory rtl-proof-fault
-step "four-state check of release 1.3" \
-  bash tests/xcheck/run.sh build/freeze/src/rtl
-step "four-state check of release 2.0" \
+step "four-state check of releases 1.4 and 2.1" \
   bash tests/xcheck/run.sh build/grade/src/rtl
+step "reset check of releases 1.4 and 2.1" \
+  bash tests/reset/run.sh build/grade/src/rtl
 side_by_side \
   "mutants of the release 1.3 change" "make --no-print-directory freeze-mutants" \
-  "mutants of the release 2.0 bench runs" "make --no-print-directory grade-mutants"
-step "release 2.0 flow through placement" \
+  "mutants of the grade's bench runs" "make --no-print-directory grade-mutants" \
+  "mutants of the reset mends" "make --no-print-directory reset-mutants"
+step "layout flow through placement" \
   make --no-print-directory grade-place FLOW_THREADS="$threads"
-step "early sign-off of release 2.0 on the placed DEF" \
+step "early sign-off of release 2.1 on the placed DEF" \
   signoff run signoff/lvp_1g.toml --early "$grade_placed_def" -j "$threads" --out build/signoff-early-grade
-step "floorplan and scan check of release 2.0" \
+step "floorplan and scan check of the placed layout" \
   python3 scripts/check_floorplan.py --def "$grade_placed_def" --config flow/grade/config.mk --chains
 
 for name in "${failures[@]}"; do

@@ -1,12 +1,13 @@
-# Release 2.0, the 1.0 GHz grade: the RTL of release 1.3, with the grade's
-# own bench patch and timing patch where they exist, laid out anew with the
-# grade's constraints and settings in a build folder of its own. The stages
-# are those of the release 1.0 flow, run by a second make with the grade's
+# The layout of releases 1.4 and 2.1: the RTL of release 1.3 with the reset
+# and control loop mends, laid out with the 1.0 GHz grade's constraints and
+# settings in a build folder of its own. Release 2.1 is signed off at 1,000 ps
+# and release 1.4 at 1,111 ps, each with its own constraints and views. The
+# stages are those of the release 1.0 flow, run by a second make with these
 # settings, so that no setting of the older releases changes.
 
 GRADE_DIR := build/grade
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := $(FREEZE_PATCHES) $(wildcard eco/grade_tb.patch eco/grade_rtl.patch)
+GRADE_PATCHES := $(FREEZE_PATCHES) eco/grade_tb.patch eco/reset_rtl.patch $(wildcard eco/reset_tb.patch eco/grade_rtl.patch)
 GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_CONFIG := flow/grade/config.mk
 GRADE_DESIGN := flow/grade/design.json
@@ -81,7 +82,7 @@ GRADE_NETLIST = $(GRADE_DIR)/$(DESIGN_NAME).v
 GRADE_DEF = $(GRADE_DIR)/$(DESIGN_NAME).def
 GRADE_MAP = $(GRADE_DIR)/spare_map.txt
 GRADE_CHAINS = $(GRADE_DIR)/scan_chains.txt
-GRADE_RUN ?= gr2
+GRADE_RUN ?= rs1
 GRADE_CHECKS = CHECK_NETLIST=$(GRADE_NETLIST) CHECK_DEF=$(GRADE_DEF) SCAN_CHAINS=$(GRADE_CHAINS) SPARE_MAP=$(GRADE_MAP) \
   SIM_DESIGN=$(GRADE_DESIGN) SIM_PERIOD=1.0 CHECK_RTL=$(GRADE_SRC)/rtl CHECKS_DIR=$(GRADE_DIR)/checks \
   CHECK_FLOORPLAN_LOG=$(GRADE_LOGS)/2_1_floorplan.log
@@ -106,7 +107,7 @@ grade-own-checks: $(GRADE_SRC)/applied
 	$(GRADE_SELF) grade-map
 	$(GRADE_SELF) grade-chains
 	$(GRADE_SELF) grade-distance
-	$(GRADE_SELF) own-checks $(GRADE_CHECKS) OWN_CHECKS="scan-shift vt-check latency-check floorplan-check four-state-check"
+	$(GRADE_SELF) own-checks $(GRADE_CHECKS) OWN_CHECKS="scan-shift vt-check latency-check floorplan-check four-state-check reset-check"
 
 grade-handoff: grade-layout
 	$(GRADE_SELF) handoff $(GRADE_HANDOFF)
@@ -120,6 +121,19 @@ grade-supply-pins:
 
 grade-abstract-check:
 	$(GRADE_SELF) abstract-check $(GRADE_HANDOFF)
+
+# the views of release 1.4, from the same layout with the 900 MHz constraints
+GRADE_HANDOFF_900 = HANDOFF_DIR=$(GRADE_DIR)/handoff_900 HANDOFF_RESULTS=$(GRADE_RESULTS) HANDOFF_RUN=$(GRADE_RUN) \
+  HANDOFF_SDC_DIR=constraints
+
+.PHONY: grade-handoff-900 grade-abstract-check-900
+grade-handoff-900: grade-layout
+	$(GRADE_SELF) handoff $(GRADE_HANDOFF_900)
+	$(GRADE_SELF) grade-map
+	cp $(GRADE_MAP) $(GRADE_DIR)/handoff_900/$(DESIGN_NAME)_spares.txt
+
+grade-abstract-check-900:
+	$(GRADE_SELF) abstract-check $(GRADE_HANDOFF_900)
 
 grade-clock-check:
 	$(GRADE_SELF) clock_check CLOCK_STAGE=6_final FLOW_WORK=$(GRADE_DIR)/flow

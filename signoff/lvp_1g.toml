@@ -1,8 +1,9 @@
 include = "signoff/lvp_1g.limits.toml"
 design = "flow/grade/design.json"
 
-# Release 2.0, the 1.0 GHz grade: the RTL of release 1.3 laid out anew at a
-# core period of 1,000 ps, in the die and with the pins of release 1.3.
+# Release 2.1, the 1.0 GHz grade: the RTL of release 1.3 with the reset and
+# control loop mends, laid out at a core period of 1,000 ps in the die and
+# with the pins of release 1.3. Release 1.4 (lvp_900) is the same layout.
 [files]
 synth = "build/grade/synth/lvp.v"
 def = "build/grade/lvp.def"
@@ -73,7 +74,7 @@ reason = "the APB slave tracks the setup and access phases itself, so apb_penabl
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
-reason = "asynchronous resets from outside the block. Each clears only the two flops of its own reset synchroniser, which release on an edge of their clock."
+reason = "asynchronous resets from outside the block. Each reaches only the first stage of its own two-flop reset synchroniser, whose output changes on an edge of its clock alone."
 
 # control loop
 [[crossing]]
@@ -86,40 +87,34 @@ scheme = "qualified"
 from = ["u_ctrl_sync.held_word", "u_ctrl_sync.core_snapshot"]
 reason = "the control word is held while the request is up and is taken on the synchronised request. The counter snapshot is held while the acknowledge is up and is taken through a clock gate that the synchronised acknowledge enables."
 
-# Kept from the routed layout of release 1.3, so that the grade drops into
+# Kept from the routed layout of release 1.3, so that the block drops into
 # the same slot: the outline, the ports, their pin shapes and their order
-# along each edge. Not kept: netlist, placement, clock tree and wiring, since
-# the grade is synthesised and laid out anew for the shorter period on base
-# masks of its own.
+# along each edge, read from the outline and pins of that layout. Not kept:
+# netlist, placement, clock tree and wiring, since the block is synthesised
+# and laid out anew.
 [frozen]
-start = "build/freeze/lvp.def"
+start = "flow/grade/footprint_1.3.def"
 keep = ["outline", "ports", "pins", "pin_order"]
-reason = "a new implementation of the same RTL at 1,000 ps: synthesis, placement, clock tree and routing are redone, and only the footprint that the core's floorplan sees is kept"
+reason = "a new implementation at 1,000 ps: synthesis, placement, clock tree and routing are redone, and only the footprint that the core's floorplan sees is kept"
 
-# hand-off views of release 2.0, equal to the ones just built from its layout
+# hand-off views of release 2.1, equal to the ones just built from its layout
 [[rebuilt]]
-committed = "handoff/release_2.0/lvp.lef"
+committed = "handoff/release_2.1/lvp.lef"
 built = "build/grade/handoff/lvp.lef"
 
 [[rebuilt]]
-committed = "handoff/release_2.0/lvp_func_*.lib"
+committed = "handoff/release_2.1/lvp_func_*.lib"
 built = "build/grade/handoff/lvp_func_*.lib"
 
 [[rebuilt]]
-committed = "handoff/release_2.0/constraints/lvp_*.sdc"
+committed = "handoff/release_2.1/constraints/lvp_*.sdc"
 built = "build/grade/handoff/constraints/lvp_*.sdc"
 
 [[rebuilt]]
-committed = "handoff/release_2.0/lvp_spares.txt"
+committed = "handoff/release_2.1/lvp_spares.txt"
 built = "build/grade/handoff/lvp_spares.txt"
 
-# own checks of the grade, each seen to fail on a bad input
-[[fault]]
-name = "rtl_proof_upper_carry"
-build = "cp tests/grade_proof/upper_carry.patch eco/grade_rtl.patch"
-command = "make rtl-proof"
-says = "rtl proof: FAIL, not equivalent"
-
+# own checks of the layout, each seen to fail on a bad input
 [[fault]]
 name = "macro_in_keep_out"
 build = "make -f tests/faults/faults.mk macro-in-keep-out FAULT_LAYOUT=build/grade/lvp"
@@ -176,14 +171,6 @@ build = "python3 tests/faults/handoff_lef_pin.py build/grade/handoff/lvp.lef"
 command = "make handoff-check HANDOFF_DIR=build/grade/handoff HANDOFF_RESULTS=build/grade/flow/results/asap7/lvp/base"
 says = "DEF pin scan_en has no pin"
 needs = ["build/grade/handoff/lvp.lef", "build/grade/handoff/lvp.v", "build/grade/handoff/lvp.gds", "build/grade/handoff/lvp_SS.spef", "build/grade/handoff/lvp_TT.spef", "build/grade/handoff/lvp_FF.spef", "build/grade/handoff/lvp_func_SS.lib", "build/grade/handoff/lvp_func_TT.lib", "build/grade/handoff/lvp_func_FF.lib", "build/grade/flow/results/asap7/lvp/base/6_final.def"]
-
-# the utilisation report fails on a cell that falls in none of its classes
-[[fault]]
-name = "unclassed_cell"
-build = "python3 tests/faults/grade_unclassed_cell.py build/grade/lvp.def build/grade/lvp.def"
-command = "make grade-utilisation"
-says = "cells in no class"
-needs = ["build/grade/lvp.def", "build/grade/flow/results/asap7/lvp/base/4_1_cts.def", "build/grade/synth/lvp.v", "build/grade/spare_map.txt", "build/freeze/lvp.def", "build/synth/lvp.v", "build/stride/changes.txt", "build/freeze/spare_map.txt"]
 
 # the grade's supply pins are release 1.3's: one VDD strap moved in its LEF fails the comparison
 [[fault]]
