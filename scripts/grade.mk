@@ -28,7 +28,7 @@ $(GRADE_SRC)/applied: $(STAMP_DIR)/grade_src.sha256
 	done
 	touch $@
 
-GRADE_SETTINGS = FLOW_CONFIG=$(GRADE_CONFIG) FLOW_CONFIG_FILES="$(FLOW_CONFIG) $(GRADE_CONFIG)" \
+GRADE_SETTINGS = FLOW_CONFIG=$(GRADE_CONFIG) FLOW_CONFIG_FILES="$(FLOW_CONFIG) $(GRADE_CONFIG) flow/grade/keepout_band.tcl" \
   FLOW_WORK=$(GRADE_DIR)/flow SYNTH_DIR=$(GRADE_DIR)/synth STAMP_DIR=$(GRADE_DIR)/stamps \
   RTL_FILES="$(GRADE_RTL)" SDC_FILES="constraints/lvp_common.sdc $(sort $(wildcard constraints/grade/lvp_*.sdc))" \
   FLOW_SDC=constraints/grade/lvp_flow.sdc FUNC_SDC=constraints/grade/lvp_func.sdc SDC_SHARED_DIR=constraints \
