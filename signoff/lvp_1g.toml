@@ -146,7 +146,7 @@ says = "cycles, not exactly 7"
 name = "swap_scan_inputs"
 build = "make -f tests/faults/faults.mk swap-scan-inputs FAULT_LAYOUT=build/grade/lvp"
 command = "make -f tests/faults/faults.mk scan-shift FAULT_LAYOUT=build/grade/lvp SCAN_CHAINS=build/grade/scan_chains.txt SPARE_MAP=build/grade/spare_map.txt"
-says = "at no delay (broken"
+says = "scan shift FAIL"
 needs = ["build/grade/lvp.v", "build/grade/scan_chains.txt", "build/grade/spare_map.txt"]
 
 # the chain report and the scan shift check read the spare map, and fail on a
