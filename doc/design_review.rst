@@ -615,3 +615,50 @@ the grade's first layout, not from the reading.
    rebuilds byte for byte with it.", "``equiv`` and ``gatesim`` of sign-off, and ``make
    equivalence``, which found it in so21", "passed: gr2, ``equiv`` 6 of 6 and ``gatesim``
    24 of 24 in so22"
+
+Reset and control loop faults (releases 1.4 and 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults of release 1.3 were found against the interface specification
+and the timing budgets, and mended in the RTL and constraints of both
+products. RS4 to RS6 were found while writing the tests of the mends.
+
+.. csv-table::
+   :header-rows: 1
+   :widths: 5, 38, 8, 30, 14, 5
+
+   "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   "RS1", "``rst_n`` falls about 50 ps before a ``clk`` edge in mid-traffic. Both
+   synchroniser flops clear at once, and the synchronised reset reaches the synchronous
+   reset gates of the core flops through an untimed net, so at that edge some output
+   registers load 0 and others their functional value: a CVU hit can name a half cleared
+   register for one cycle. ``presetn`` does the same to the APB outputs.", "high", "Both
+   edges of each reset pass two plain flops on its own clock, so the distributed reset
+   changes only at a clock edge and is timed. The interface gives EA+2 and PA+2 and the
+   shortest pulse.", "reset check (``tests/reset``), bench runs of both resets, crossings
+   and slack in sign-off", "mended (rs2)"
+   "RS2", "A CTRL write of 0x1 whose setup edge falls at the launch of a round just before
+   E1 is answered as in reset, while the round carries 0x3 past E1. Inserts are written
+   and searches hit for 20 to 70 ``clk`` cycles after the write completes.", "medium", "No
+   round launches while the APB side sees the core in reset, a write answered as in reset
+   waits until no round is in flight, and the core copy takes only rounds launched after
+   E1. The rule is stated from the write's completion.", "bench runs
+   ``reset_write_race`` and ``reset_read_race``, reset mutants", "mended (rs2)"
+   "RS3", "The memories' delay derate leaves their timing checks alone, so a flop into a
+   macro input is held to 50 ps of setup and hold, not the 55 ps of the timing budgets.",
+   "medium", "``set_timing_derate -cell_check`` of 1.10, early and late, on both memory
+   cells in every mode.", "slack in sign-off of both products", "mended (rs2)"
+   "RS4", "A core reset shorter than about one ``pclk`` period may be seen by no ``pclk``
+   edge. The APB side then answers nothing as in reset, and a write's round may pass the
+   reset unarmed.", "low", "None needed: the round still completes, and the core copy takes
+   the next round, launched after E1, within the bound on Ec. The interface's window in
+   which the APB side sees the reset is then empty.", "``reset_read_race`` with pulses of
+   2 to 4 ``clk`` periods", "accepted"
+   "RS5", "The sentence on a counter read answered without error across a core reset also
+   covers reads set up well before EA, whose snapshot can hold the count before the
+   reset.", "low", "The bench judges only reads whose setup edge lies less than one
+   ``pclk`` period and one ``clk`` period before EA. The sentence stays as written.",
+   "``reset_read_race``", "open"
+   "RS6", "The bench's model takes the CVU enable of a search or insert in cycle n+1,
+   where the RTL and the interface take it in cycle n. No run tells the two apart.",
+   "low", "Left as a weakness of the bench; the bench passes either way.", "none", "open"

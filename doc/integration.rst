@@ -669,3 +669,75 @@ from a cluster (``make grade-distance``). Their map, with the access point of
 every pin, is ``handoff/release_2.0/lvp_spares.txt``. The spares of release 2.0
 are placed before routing and are not those of release 1.3, so a change of
 release 1.3 in metal is planned again for release 2.0 from its own map.
+
+Releases 1.4 and 2.1
+--------------------
+
+Releases 1.4 (900 MHz) and 2.1 (1.0 GHz) are one layout, run rs2, laid out
+for a 1,000 ps core clock from the RTL of release 1.3 with the reset and
+control loop mends. Both drop into the slot of release 1.3 unchanged: their
+LEF holds the pins and supply pins of release 1.3, and the two LEFs are the
+same file. Each product has its own timing views and constraints, in
+``handoff/release_1.4/`` (``clk`` at 1,111 ps, ``make grade-handoff-900``)
+and ``handoff/release_2.1/`` (1,000 ps, ``make grade-handoff``), with the
+same spare map. The crossings between ``clk`` and ``pclk`` and the reset
+bounds are one core period of each product.
+
+The resets change for the core. Each reset must be held low for at least two
+periods of its own clock, with that clock running, to be seen for certain.
+The block then resets every flop of the domain at the second edge after the
+one that samples the reset low (EA+2 for ``rst_n``, PA+2 for ``presetn``), and
+its outputs are 0 from that edge; the two edges before it still take requests
+and give results. A CTRL or THRESHOLD write while the APB side sees the core
+in reset completes within eight ``pclk`` cycles, where release 1.3 completed
+it without wait states. The release of each reset is timed as before.
+
+Port timing, worst slack of each port group in flat timing of layout rs2
+with each product's constraints (``build/grade/handoff_900/flat`` and
+``build/grade/handoff/flat``):
+
+======== ============ ======================== ============== ==============
+Group    Budget       Setup SS, 1.4 / 2.1 (ps) Hold SS (ps)   Hold FF (ps)
+======== ============ ======================== ============== ==============
+``disp`` 445 ps in    +395.8 / +284.8          +54.9          +17.8
+``wb``   555 ps in    +256.0 / +145.0          +53.1          +16.1
+``lsu``  600 ps in    +231.8 / +120.8          +45.4          +16.0
+``ren``  500 ps out   +399.7 / +288.7          +94.8          +43.0
+``apb``  5 ns in      +4,111.1 / +4,111.1      +57.5          +20.0
+``apb``  5 ns out     +4,771.7 / +4,771.7      +94.1          +45.0
+``scan`` half period  +221.4 / +165.9          +46.1          +15.9
+         in
+``scan`` half period  +370.5 / +315.0          +82.4          +38.6
+         out
+======== ============ ======================== ============== ==============
+
+The clock check on the extracted wires of layout rs2 gives (``make
+grade-clock-check``, in the release target):
+
+====== ====== ============ ========= ============= ========= ==================
+Clock  Corner Registers    Mean (ps) Range (ps)    Skew (ps) Port offset (ps)
+====== ====== ============ ========= ============= ========= ==================
+clk    SS     10,471       319.7     301.1 - 336.9 35.8      18.5
+clk    FF     10,471       190.8     177.8 - 203.9 26.1      13.0
+pclk   SS     377          147.8     131.6 - 157.7 26.1      15.1
+pclk   FF     377          83.1      73.8 - 90.6   16.8      8.4
+====== ====== ============ ========= ============= ========= ==================
+
+Every macro clock pin leads the earliest register that launches into it, by
+19.8 ps or more at FF and 37.2 ps or more at SS. Through the views of either
+product, the worst setup and hold slack of every port group agrees with flat
+timing of rs2 within 0.69 ps at every corner and in both modes.
+
+On the testbench's workload, release runs so27 and so29 give 35.06 mW at
+900 MHz and 38.06 mW at 1.0 GHz, with the macro power of each product's
+specification added as for releases 1.3 and 2.0. The static drop from the
+bump feed points is VDD 1.60% and VSS 2.18% at 900 MHz, and VDD 1.77% and
+VSS 2.40% at 1.0 GHz, against the 3% limit. The grid is that of release 1.3.
+
+The chains hold all 10,720 flops, the four reset synchroniser flops among
+them: chains 0 to 7 hold 1,292 or 1,293 flops and chain 8, on ``pclk``, holds
+377 (``make grade-chains``). The 1,152 spare cells stand in 64 clusters of the
+kinds of release 1.2, with their inputs tied and their flops on no chain; no
+placed cell is farther than 12.8 um from a cluster. Their map is
+``lvp_spares.txt`` of each release folder. No cell stands in the 20 rows south
+of the monitor keep-out, whose rows have no M9 strap over them.

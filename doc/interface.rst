@@ -617,7 +617,14 @@ Earlier releases
 
 Release 1.0 has neither the stride disable nor the counter freeze. Releases
 1.1 and 1.2 have the stride disable and no counter freeze, and are equal at the
-ports. Everything else in this document holds for them unchanged.
+ports. Releases 1.0 to 1.3 and 2.0 asserted each reset asynchronously: every
+flop of the domain was reset at the first edge at which the reset was low, a
+pulse between two edges reset the block, a CTRL or THRESHOLD write in core
+reset completed without wait states, and the core copy could take after E1 a
+round launched before it. Everything else in this document holds for them
+unchanged. Releases 1.4 and 2.1 are release 1.3 with the resets and the loop
+as this document gives them, release 1.4 at 900 MHz and release 2.1 at
+1.0 GHz as under "Release 2.0".
 
 =================== ============================= ============================= =============================
 Item                Release 1.0                   Releases 1.1 and 1.2          Release 1.3

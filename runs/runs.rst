@@ -3,15 +3,18 @@ Layout runs
 
 Each run below was made on the working tree before it was committed, on
 2026-12-20, eco4 to so18 on 2026-12-21, so19 and so20 on 2026-12-21 and
-2026-12-22, and gr1 to so24 on 2026-12-22. Setup slack is the worst at the
-slow corner and hold slack the worst at the fast corner, as the flow's own
-reports give them at the last stage reached (placement estimates at the tree,
-global routes at global routing, extracted wires after detailed routing). No
-run had a failing endpoint but fz1 and fz2, so every other total negative
-slack was 0; that of fz1 and fz2 was not recorded. Overflow counts the tracks
-over the adjusted capacity, the most that global routing reported in the run
-(before or after its repairs). Runs so1 to so4 are the sign-off command's, and
-their slacks are its own.
+2026-12-22, gr1 to so24 on 2026-12-22, and rs1 to so29 on 2026-12-23. Setup
+slack is the worst at the slow corner and hold slack the worst at the fast
+corner, as the flow's own reports give them at the last stage reached
+(placement estimates at the tree, global routes at global routing, extracted
+wires after detailed routing). No run had a failing endpoint but fz1 and fz2,
+so every other total negative slack was 0; that of fz1 and fz2 was not
+recorded. Overflow counts the tracks over the adjusted capacity, the most that
+global routing reported in the run (before or after its repairs). Runs so1 to
+so4 are the sign-off command's, and their slacks are its own. rs2 and so26 to
+so29 ran in a clean checkout of the commit given, the others in the project's
+build folder. For rs1 and rs2 the overflow is that after global routing's
+repairs; their first routes overflowed by 4,873 and 4,199 tracks.
 
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 Run     Stage reached           Setup ps   TNS    Hold ps    Overflow  DRC                              Area                       Tree
@@ -97,6 +100,14 @@ gr2     grade, GDS              +95.6      0      +9.8       0         router 0 
 so22    lvp_1g recorded         +101.2     0      +9.9       --        routing 0, DRC 0; faults failed  cells 8,666 um2, 53.1 %    e05f79a
 so23    release, lvp_freeze     +105.8     0      +7.2       --        routing 0, DRC 0                 cells 8,560 um2, 52.8 %    cd8e7ec
 so24    release, lvp_1g         +101.2     0      +9.9       --        routing 0, DRC 0                 cells 8,666 um2, 53.1 %    cd8e7ec
+rs1     layout 1.4/2.1, GDS     +85.0      0      +6.5       0         router 0                         54,294 cells, 52.3 %       ad1dad2
+so25    lvp_1g recorded, rs1    +91.5      0      +4.5       --        routing 0, DRC 0; ir and         cells 8,575 um2, 52.8 %    ad1dad2
+                                                                       faults failed
+rs2     layout 1.4/2.1, GDS     +83.1      0      +13.0      0         router 0                         55,678 cells, 53.1 %       91c2faa
+so26    record, lvp_900         +210.8     0      +10.9      --        routing 0, DRC 0                 cells 8,667 um2, 53.1 %    654d7b2
+so27    release, lvp_900        +210.8     0      +10.9      --        routing 0, DRC 0                 cells 8,667 um2, 53.1 %    654d7b2
+so28    record, lvp_1g          +99.8      0      +10.9      --        routing 0, DRC 0                 cells 8,667 um2, 53.1 %    654d7b2
+so29    release, lvp_1g         +99.8      0      +10.9      --        routing 0, DRC 0                 cells 8,667 um2, 53.1 %    654d7b2
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -155,4 +166,6 @@ Record                         Runs
 ``release_1.3.rst``            so19 and so20: the release of release 1.3
 ``gr2_grade.rst``              gr1, so21, gr2, so22: the 1.0 GHz grade of release 2.0
 ``release_2.0.rst``            so23 and so24: the release of both products
+``rs2_reset.rst``              rs1, so25 and rs2: the reset mends, one layout for both
+``release_1.4_2.1.rst``        so26 to so29: the release of releases 1.4 and 2.1
 =============================  ====================================================
