@@ -139,8 +139,13 @@ What was not run
   ``build/`` empty, whose layout stopped at detailed placement. After ``git
   pull`` to 91c2faa every stage ran again from synthesis, since the band's
   hook is an input of each stage, and at 92a4d78 only the hand-off
-  constraints, whose header names the run, were written again. No second
-  checkout built rs2 to compare byte for byte.
+  constraints, whose header names the run, were written again. A second
+  clean checkout, of 9044a26 with ``build/`` empty, built the layout and both
+  sets of views from nothing with ``make release-layout`` (8 threads, 24 min
+  10 s): its synthesis netlist, spare plan, DEF, netlist and every view but
+  the stream equal those of the release checkout byte for byte, and the
+  streams, of one length, differ in 1,056 bytes, all in the date fields of
+  their library and structure headers.
 - The RTL proof of release 2.0, the release hashes of releases 1.0 to 1.3,
   the growth report over release 1.3 and the ECO chain no longer run; they
   need the build of commit 9b9806a.
