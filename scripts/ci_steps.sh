@@ -77,8 +77,10 @@ step "reset check of releases 1.4 and 2.1" \
   bash tests/reset/run.sh build/grade/src/rtl
 side_by_side \
   "mutants of the release 1.3 change" "make --no-print-directory freeze-mutants" \
-  "mutants of the grade's bench runs" "make --no-print-directory grade-mutants" \
-  "mutants of the reset mends" "make --no-print-directory reset-mutants"
+  "mutants of the grade's bench runs" "make --no-print-directory grade-mutants"
+# after the grade's mutants, since both renew the content stamp of the same sources
+step "mutants of the reset mends" \
+  make --no-print-directory reset-mutants
 step "layout flow through placement" \
   make --no-print-directory grade-place FLOW_THREADS="$threads"
 step "early sign-off of release 2.1 on the placed DEF" \
