@@ -59,6 +59,7 @@
       "+test=cvu+store_at_write+reset_read_race",
       "+test=apb+freeze_reads+freeze_after_presetn",
       "+test=core_reset+apb_reset+reset_write_race",
+      "+test=presetn_one_edge",
       "+test=stride_disable+freeze_full_traffic",
       "+test=stride_mid_traffic+freeze_mid_traffic",
       "+test=stride_resets+freeze_resets+freeze_reset_read",
