@@ -621,7 +621,8 @@ Reset and control loop faults (releases 1.4 and 2.1)
 
 Three faults of release 1.3 were found against the interface specification
 and the timing budgets, and mended in the RTL and constraints of both
-products. RS4 to RS6 were found while writing the tests of the mends.
+products. RS4 to RS6 were found while writing the tests of the mends, and
+RS7 lay in the reset mend itself and is mended in layout rs3.
 
 .. csv-table::
    :header-rows: 1
@@ -662,3 +663,12 @@ products. RS4 to RS6 were found while writing the tests of the mends.
    "RS6", "The bench's model takes the CVU enable of a search or insert in cycle n+1,
    where the RTL and the interface take it in cycle n. No run tells the two apart.",
    "low", "Left as a weakness of the bench; the bench passes either way.", "none", "open"
+   "RS7", "A ``presetn`` pulse that one ``pclk`` edge samples resets the APB side at that
+   edge alone. When the loop launched a round at the edge before, the reset drops its
+   request while its acknowledge is up, and the next launch takes that acknowledge for its
+   own. From then on each round is completed by the acknowledge of the round before it: a
+   CVU disable completes while ``clk`` is stopped and searches hit after it, and snapshots
+   and freeze edges fall after their bounds.", "medium", "The loop is idle only from the
+   ``pclk`` edge after an APB reset, when the acknowledge of a dropped round has reached
+   the synchroniser's output, and a round launches only from idle.", "bench run
+   ``presetn_one_edge``, reset mutant ``idle_without_reset_settle``", "mended (rs3)"

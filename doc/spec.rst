@@ -341,6 +341,15 @@ A counter read waits for a snapshot from a round trip launched after the read
 began. Register reads complete without waiting. The loop restarts by itself
 after either reset.
 
+A round is launched only while the request and the synchronised acknowledge
+are low and the APB side was out of reset at the ``pclk`` edge before. An APB
+reset can drop a request whose acknowledge is up, and while ``clk`` runs that
+acknowledge is settled at the reset's edge and shows at the synchroniser's
+output one edge later, so it is seen before the next launch. Every round is
+therefore completed by its own acknowledge, also after an APB reset that one
+``pclk`` edge samples. The condition costs nothing in normal running, where the
+acknowledge of the last round keeps the loop from launching for longer.
+
 Resets and initialisation
 -------------------------
 
