@@ -55,11 +55,10 @@
     "plusargs": [
       "+test=workload",
       "+test=priority+queue",
-      "+test=classify+hit_value",
+      "+test=classify+hit_value+presetn_one_edge",
       "+test=cvu+store_at_write+reset_read_race",
       "+test=apb+freeze_reads+freeze_after_presetn",
       "+test=core_reset+apb_reset+reset_write_race",
-      "+test=presetn_one_edge",
       "+test=stride_disable+freeze_full_traffic",
       "+test=stride_mid_traffic+freeze_mid_traffic",
       "+test=stride_resets+freeze_resets+freeze_reset_read",
