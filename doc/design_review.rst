@@ -621,8 +621,9 @@ Reset and control loop faults (releases 1.4 and 2.1)
 
 Three faults of release 1.3 were found against the interface specification
 and the timing budgets, and mended in the RTL and constraints of both
-products. RS4 to RS6 were found while writing the tests of the mends, and
-RS7 lay in the reset mend itself and is mended in layout rs3.
+products. RS4 to RS6 were found while writing the tests of the mends. RS7
+lay in the reset mend itself and is mended in layout rs3, and RS8 was found by
+reasoning on that mend.
 
 .. csv-table::
    :header-rows: 1
@@ -672,3 +673,12 @@ RS7 lay in the reset mend itself and is mended in layout rs3.
    ``pclk`` edge after an APB reset, when the acknowledge of a dropped round has reached
    the synchroniser's output, and a round launches only from idle.", "bench run
    ``presetn_one_edge``, reset mutant ``idle_without_reset_settle``", "mended (rs3)"
+   "RS8", "``clk`` stops after the request of a round has entered the ``clk`` side's
+   synchroniser but before its acknowledge rises, an APB reset drops that round, and ``clk`` runs again
+   within about two ``pclk`` edges of the reset. The dropped round's acknowledge then
+   reaches the ``pclk`` side after the next launch, which is completed one edge early. While
+   ``clk`` keeps running that round's own acknowledge has risen by then, but if ``clk``
+   stops again within about one ``pclk`` period of the restart, a write can complete before
+   its word reaches the core copy.", "low", "None in this change. The guard holds while
+   ``clk`` runs, and the case needs two stops of ``clk`` around one APB reset.", "none",
+   "open"

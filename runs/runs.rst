@@ -3,7 +3,7 @@ Layout runs
 
 Each run below was made on the working tree before it was committed, on
 2026-12-20, eco4 to so18 on 2026-12-21, so19 and so20 on 2026-12-21 and
-2026-12-22, gr1 to so24 on 2026-12-22, and rs1 to so29 on 2026-12-23. Setup
+2026-12-22, gr1 to so24 on 2026-12-22, and rs1 to so35 on 2026-12-23. Setup
 slack is the worst at the slow corner and hold slack the worst at the fast
 corner, as the flow's own reports give them at the last stage reached
 (placement estimates at the tree, global routes at global routing, extracted
@@ -11,10 +11,11 @@ wires after detailed routing). No run had a failing endpoint but fz1 and fz2,
 so every other total negative slack was 0; that of fz1 and fz2 was not
 recorded. Overflow counts the tracks over the adjusted capacity, the most that
 global routing reported in the run (before or after its repairs). Runs so1 to
-so4 are the sign-off command's, and their slacks are its own. rs2 and so26 to
-so29 ran in a clean checkout of the commit given, the others in the project's
-build folder. For rs1 and rs2 the overflow is that after global routing's
-repairs; their first routes overflowed by 4,873 and 4,199 tracks.
+so4 are the sign-off command's, and their slacks are its own. rs2, so26 to
+so29 and so31 to so35 ran in a clean checkout of the commit given, the others
+in the project's build folder. For rs1 to rs3 the overflow is that after global
+routing's repairs; their first routes overflowed by 4,873, 4,199 and 4,459
+tracks.
 
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 Run     Stage reached           Setup ps   TNS    Hold ps    Overflow  DRC                              Area                       Tree
@@ -108,6 +109,14 @@ so26    record, lvp_900         +210.8     0      +10.9      --        routing 0
 so27    release, lvp_900        +210.8     0      +10.9      --        routing 0, DRC 0                 cells 8,667 um2, 53.1 %    654d7b2
 so28    record, lvp_1g          +99.8      0      +10.9      --        routing 0, DRC 0                 cells 8,667 um2, 53.1 %    654d7b2
 so29    release, lvp_1g         +99.8      0      +10.9      --        routing 0, DRC 0                 cells 8,667 um2, 53.1 %    654d7b2
+rs3     layout 1.4/2.1, GDS     +77.0      0      +9.8       1         router 0                         54,308 cells, 53.1 %       e3dc322
+so30    lvp_1g, rs3             +82.4      0      +8.1       --        routing 0, DRC 0                 cells 8,655 um2, 53.1 %    e3dc322
+so31    record, lvp_900, rs3    --         --     --         --        design failed (13 bench          --                         e37090f
+                                                                       entries); stopped
+so32    record, lvp_900         +193.4     0      +8.1       --        routing 0, DRC 0                 cells 8,655 um2, 53.1 %    2ab5380
+so33    release, lvp_900        +193.4     0      +8.1       --        routing 0, DRC 0                 cells 8,655 um2, 53.1 %    2ab5380
+so34    record, lvp_1g          +82.4      0      +8.1       --        routing 0, DRC 0                 cells 8,655 um2, 53.1 %    2ab5380
+so35    release, lvp_1g         +82.4      0      +8.1       --        routing 0, DRC 0                 cells 8,655 um2, 53.1 %    2ab5380
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -168,4 +177,5 @@ Record                         Runs
 ``release_2.0.rst``            so23 and so24: the release of both products
 ``rs2_reset.rst``              rs1, so25 and rs2: the reset mends, one layout for both
 ``release_1.4_2.1.rst``        so26 to so29: the release of releases 1.4 and 2.1
+``rs3_loop.rst``               rs3, so30 to so35: the control loop mend and its release
 =============================  ====================================================
