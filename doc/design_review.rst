@@ -622,8 +622,8 @@ Reset and control loop faults (releases 1.4 and 2.1)
 Three faults of release 1.3 were found against the interface specification
 and the timing budgets, and mended in the RTL and constraints of both
 products. RS4 to RS6 were found while writing the tests of the mends. RS7
-lay in the reset mend itself and is mended in layout rs3, and RS8 was found by
-reasoning on that mend.
+lay in the reset mend itself, and RS8 in the first mend of RS7. Both are
+mended in layout rs4.
 
 .. csv-table::
    :header-rows: 1
@@ -669,16 +669,17 @@ reasoning on that mend.
    request while its acknowledge is up, and the next launch takes that acknowledge for its
    own. From then on each round is completed by the acknowledge of the round before it: a
    CVU disable completes while ``clk`` is stopped and searches hit after it, and snapshots
-   and freeze edges fall after their bounds.", "medium", "The loop is idle only from the
-   ``pclk`` edge after an APB reset, when the acknowledge of a dropped round has reached
-   the synchroniser's output, and a round launches only from idle.", "bench run
-   ``presetn_one_edge``, reset mutant ``idle_without_reset_settle``", "mended (rs3)"
+   and freeze edges fall after their bounds.", "medium", "An APB reset raises a flush
+   request, which the ``clk`` side answers once its synchronised request and acknowledge
+   are low, and the loop launches again only after the flush handshake.", "bench run
+   ``presetn_one_edge``, reset mutant ``idle_without_flush``", "mended (rs4)"
    "RS8", "``clk`` stops after the request of a round has entered the ``clk`` side's
-   synchroniser but before its acknowledge rises, an APB reset drops that round, and ``clk`` runs again
-   within about two ``pclk`` edges of the reset. The dropped round's acknowledge then
-   reaches the ``pclk`` side after the next launch, which is completed one edge early. While
-   ``clk`` keeps running that round's own acknowledge has risen by then, but if ``clk``
-   stops again within about one ``pclk`` period of the restart, a write can complete before
-   its word reaches the core copy.", "low", "None in this change. The guard holds while
-   ``clk`` runs, and the case needs two stops of ``clk`` around one APB reset.", "none",
-   "open"
+   synchroniser but before its acknowledge rises, and an APB reset drops that round. When
+   ``clk`` runs again, before or after the next launch, the dropped round's acknowledge
+   completes that launch early: a CTRL write completes while ``clk`` is stopped again
+   before its word reaches the core copy, or, with ``clk`` running on, every later round is
+   completed by the acknowledge of the round before it.", "medium", "The flush of RS7: no
+   round launches until the ``clk`` side has answered the flush request, which it does only
+   after it has seen the dropped request low, so the dropped round's acknowledge has come
+   and gone by then.", "bench run ``presetn_clk_stop``, reset mutant
+   ``idle_without_flush``", "mended (rs4)"

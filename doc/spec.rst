@@ -342,13 +342,18 @@ began. Register reads complete without waiting. The loop restarts by itself
 after either reset.
 
 A round is launched only while the request and the synchronised acknowledge
-are low and the APB side was out of reset at the ``pclk`` edge before. An APB
-reset can drop a request whose acknowledge is up, and while ``clk`` runs that
-acknowledge is settled at the reset's edge and shows at the synchroniser's
-output one edge later, so it is seen before the next launch. Every round is
-therefore completed by its own acknowledge, also after an APB reset that one
-``pclk`` edge samples. The condition costs nothing in normal running, where the
-acknowledge of the last round keeps the loop from launching for longer.
+are low. An APB reset drops the request wherever the round stands, and the
+dropped round's acknowledge can still rise whenever ``clk`` runs, however long
+after the reset. The reset therefore also raises a flush request, which
+crosses to ``clk`` through a two-flop synchroniser of its own. The ``clk`` side
+answers it with a flush acknowledge once its synchronised request and its
+acknowledge are both low, and they stay low until the next launch. The ``pclk``
+side drops the flush request when it sees the flush acknowledge, and launches
+again only once the synchronised flush acknowledge is low too. No acknowledge
+of a round launched before an APB reset can reach the ``pclk`` side after the
+flush, so every round is completed by its own acknowledge, whatever ``clk``
+does. While ``clk`` is stopped the flush waits, and with it every CTRL and
+THRESHOLD write and counter read, as the interface specification allows.
 
 Resets and initialisation
 -------------------------

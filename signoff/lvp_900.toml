@@ -79,8 +79,8 @@ reason = "asynchronous resets from outside the block. Each reaches only the firs
 # control loop
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ctrl_sync.request", "u_ctrl_sync.ack", "u_reset_core.rst_out_n"]
-reason = "request and acknowledge of the free-running loop between pclk and clk, and the core reset state seen on the apb side, each through a two-flop synchroniser"
+from = ["u_ctrl_sync.request", "u_ctrl_sync.ack", "u_ctrl_sync.flush_request", "u_ctrl_sync.flush_ack", "u_reset_core.rst_out_n"]
+reason = "request and acknowledge of the free-running loop between pclk and clk, the flush request and acknowledge that follow an apb reset, and the core reset state seen on the apb side, each through a two-flop synchroniser"
 
 [[crossing]]
 scheme = "qualified"
