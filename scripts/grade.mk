@@ -7,7 +7,7 @@
 
 GRADE_DIR := build/grade
 GRADE_SRC := $(GRADE_DIR)/src
-GRADE_PATCHES := $(FREEZE_PATCHES) eco/grade_tb.patch eco/reset_rtl.patch eco/reset_tb.patch eco/loop_rtl.patch $(wildcard eco/loop_tb.patch)
+GRADE_PATCHES := $(FREEZE_PATCHES) eco/grade_tb.patch eco/reset_rtl.patch eco/reset_tb.patch eco/loop_rtl.patch eco/loop_tb.patch $(wildcard eco/loop_stop_tb.patch)
 GRADE_RTL := $(patsubst rtl/%,$(GRADE_SRC)/rtl/%,$(RTL_FILES))
 GRADE_CONFIG := flow/grade/config.mk
 GRADE_DESIGN := flow/grade/design.json
@@ -82,7 +82,7 @@ GRADE_NETLIST = $(GRADE_DIR)/$(DESIGN_NAME).v
 GRADE_DEF = $(GRADE_DIR)/$(DESIGN_NAME).def
 GRADE_MAP = $(GRADE_DIR)/spare_map.txt
 GRADE_CHAINS = $(GRADE_DIR)/scan_chains.txt
-GRADE_RUN ?= rs3
+GRADE_RUN ?= rs4
 GRADE_CHECKS = CHECK_NETLIST=$(GRADE_NETLIST) CHECK_DEF=$(GRADE_DEF) SCAN_CHAINS=$(GRADE_CHAINS) SPARE_MAP=$(GRADE_MAP) \
   SIM_DESIGN=$(GRADE_DESIGN) SIM_PERIOD=1.0 CHECK_RTL=$(GRADE_SRC)/rtl CHECKS_DIR=$(GRADE_DIR)/checks \
   CHECK_FLOORPLAN_LOG=$(GRADE_LOGS)/2_1_floorplan.log

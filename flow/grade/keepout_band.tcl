@@ -9,35 +9,60 @@ source [file join [file dirname [info script]] .. grid_checks.tcl]
 # fails the placement check, and a gap of a tap's width holds no logic cell.
 set block [ord::get_db_block]
 set keepout [[lindex [$block getBlockages] 0] getBBox]
-set band_x0 [$keepout xMin]
-set band_x1 [$keepout xMax]
-set band_y1 [$keepout yMin]
-set band_y0 [expr {$band_y1 - 20 * 270}]
+set keepout_x0 [$keepout xMin]
+set keepout_y0 [$keepout yMin]
+set keepout_x1 [$keepout xMax]
+set keepout_y1 [$keepout yMax]
 
-set taps {}
+set fixed_cells {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isCore] || ![$inst isFixed]} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box xMax] > $band_x0 && [$box xMin] < $band_x1 && [$box yMax] > $band_y0 && [$box yMin] < $band_y1} {
-    lappend taps [list [$box xMin] [$box xMax]]
+  if {[[$inst getMaster] isCore] && [$inst isFixed]} {
+    lappend fixed_cells [$inst getBBox]
   }
 }
 
-set x $band_x0
-set pieces 0
-foreach tap [lsort -integer -index 0 $taps] {
-  lassign $tap tap_x0 tap_x1
-  if {$tap_x0 > $x} {
-    odb::dbBlockage_create $block $x $band_y0 $tap_x0 $band_y1
+# hard blockages over a rectangle, with gaps at the fixed cells' columns
+proc block_rectangle {block fixed_cells x0 y0 x1 y1} {
+  set taps {}
+  foreach box $fixed_cells {
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend taps [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x $x0
+  set pieces 0
+  foreach tap [lsort -integer -index 0 $taps] {
+    lassign $tap tap_x0 tap_x1
+    if {$tap_x0 > $x} {
+      odb::dbBlockage_create $block $x $y0 $tap_x0 $y1
+      incr pieces
+    }
+    set x [expr {max($x, $tap_x1)}]
+  }
+  if {$x < $x1} {
+    odb::dbBlockage_create $block $x $y0 $x1 $y1
     incr pieces
   }
-  set x [expr {max($x, $tap_x1)}]
+  return [list $pieces [llength $taps]]
 }
-if {$x < $band_x1} {
-  odb::dbBlockage_create $block $x $band_y0 $band_x1 $band_y1
-  incr pieces
-}
+
+set band_y0 [expr {$keepout_y0 - 20 * 270}]
+lassign [block_rectangle $block $fixed_cells $keepout_x0 $band_y0 $keepout_x1 $keepout_y0] pieces taps
 puts [format "Keep-out band: %.3f %.3f %.3f %.3f, %d blockages beside %d taps" \
-  [expr {$band_x0 / 1000.0}] [expr {$band_y0 / 1000.0}] [expr {$band_x1 / 1000.0}] [expr {$band_y1 / 1000.0}] $pieces [llength $taps]]
+  [expr {$keepout_x0 / 1000.0}] [expr {$band_y0 / 1000.0}] [expr {$keepout_x1 / 1000.0}] [expr {$keepout_y0 / 1000.0}] $pieces $taps]
+
+# In layout rs4 the global routes overflowed by 7 tracks on 5 edges, all in
+# the gcells at the keep-out's north-west corner, which the keep-out cuts to
+# half their tracks while the cells beside it still bring their pins there. A
+# halo of four rows' height on the west, north and east sides keeps cells out
+# of those gcells.
+set halo 1080
+set halo_pieces 0
+foreach side [list \
+    [list [expr {$keepout_x0 - $halo}] $keepout_y0 $keepout_x0 $keepout_y1] \
+    [list [expr {$keepout_x0 - $halo}] $keepout_y1 [expr {$keepout_x1 + $halo}] [expr {$keepout_y1 + $halo}]] \
+    [list $keepout_x1 $keepout_y0 [expr {$keepout_x1 + $halo}] $keepout_y1]] {
+  lassign [block_rectangle $block $fixed_cells {*}$side] pieces taps
+  incr halo_pieces $pieces
+}
+puts [format "Keep-out halo: %.3f um, %d blockages" [expr {$halo / 1000.0}] $halo_pieces]
