@@ -51,18 +51,14 @@ lassign [block_rectangle $block $fixed_cells $keepout_x0 $band_y0 $keepout_x1 $k
 puts [format "Keep-out band: %.3f %.3f %.3f %.3f, %d blockages beside %d taps" \
   [expr {$keepout_x0 / 1000.0}] [expr {$band_y0 / 1000.0}] [expr {$keepout_x1 / 1000.0}] [expr {$keepout_y0 / 1000.0}] $pieces $taps]
 
-# In layout rs4 the global routes overflowed by 7 tracks on 5 edges, all in
-# the gcells at the keep-out's north-west corner, which the keep-out cuts to
-# half their tracks while the cells beside it still bring their pins there. A
-# halo of four rows' height on the west, north and east sides keeps cells out
-# of those gcells.
+# Rows stop 1.08 um short of the keep-out's sides, but the first whole row
+# starts 0.68 um above its north edge. In the first attempt of layout rs4 the
+# global routes overflowed by 7 tracks on 5 edges, all in the gcells at its
+# north-west corner between y = 78.1 and 79.8 um, where wires that turn the
+# corner meet the pins of the cells in the rows just above it. A blockage
+# 1.08 um deep along the north edge, reaching 1.08 um past either corner,
+# keeps cells out of the next two rows there.
 set halo 1080
-set halo_pieces 0
-foreach side [list \
-    [list [expr {$keepout_x0 - $halo}] $keepout_y0 $keepout_x0 $keepout_y1] \
-    [list [expr {$keepout_x0 - $halo}] $keepout_y1 [expr {$keepout_x1 + $halo}] [expr {$keepout_y1 + $halo}]] \
-    [list $keepout_x1 $keepout_y0 [expr {$keepout_x1 + $halo}] $keepout_y1]] {
-  lassign [block_rectangle $block $fixed_cells {*}$side] pieces taps
-  incr halo_pieces $pieces
-}
-puts [format "Keep-out halo: %.3f um, %d blockages" [expr {$halo / 1000.0}] $halo_pieces]
+lassign [block_rectangle $block $fixed_cells [expr {$keepout_x0 - $halo}] $keepout_y1 \
+  [expr {$keepout_x1 + $halo}] [expr {$keepout_y1 + $halo}]] pieces taps
+puts [format "Keep-out halo: %.3f um north, %d blockages beside %d taps" [expr {$halo / 1000.0}] $pieces $taps]
