@@ -54,7 +54,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=priority+queue",
+      "+test=priority+queue+presetn_clk_stop",
       "+test=classify+hit_value+presetn_one_edge",
       "+test=cvu+store_at_write+reset_read_race",
       "+test=apb+freeze_reads+freeze_after_presetn",

@@ -3,7 +3,7 @@
 
 RESET_MUTANT_DIR := build/reset_mutants
 RESET_MUTANT_PATCHES ?= $(sort $(wildcard tests/reset_mutants/*.patch))
-RESET_MUTANT_RUNS ?= core_reset+reset_write_race reset_read_race stride_resets+freeze_resets+freeze_reset_read presetn_one_edge
+RESET_MUTANT_RUNS ?= core_reset+reset_write_race reset_read_race stride_resets+freeze_resets+freeze_reset_read presetn_one_edge presetn_clk_stop
 RESET_MUTANT_PERIODS ?= 1.0 1.111
 
 define reset_mutant_design
