@@ -566,9 +566,12 @@ The outline fixed at RTL freeze is a die of 219.618 x 156.870 um, exactly
 rows inside it. No south pin lies under the keep-out, within 2 um of its
 columns. Rows stop 1.08 um short of the keep-out on every side, the two rows
 above and below it included, so that wires that turn its corners meet no
-pins there. The rows over a macro's width in the gaps between the tiles of a
-column are cut too, since those gaps are the only place where M2 and M4 pass
-a column. Global routing overflowed at both places before.
+pins there. The first whole row above the keep-out starts 0.68 um above its
+north edge, so in releases 1.4 and 2.1 a placement blockage 1.08 um deep,
+from 1.08 um west to 1.08 um east of the keep-out, keeps the two rows above
+it free as well. The rows over a macro's width in the gaps between the tiles
+of a column are cut too, since those gaps are the only place where M2 and M4
+pass a column. Global routing overflowed at all three places before.
 
 Power grid and IR drop
 ----------------------
