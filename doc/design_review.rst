@@ -681,5 +681,6 @@ mended in layout rs4.
    completed by the acknowledge of the round before it.", "medium", "The flush of RS7: no
    round launches until the ``clk`` side has answered the flush request, which it does only
    after it has seen the dropped request low, so the dropped round's acknowledge has come
-   and gone by then.", "bench run ``presetn_clk_stop``, reset mutant
-   ``idle_without_flush``", "mended (rs4)"
+   and gone by then.", "bench run ``presetn_clk_stop``, which fails on the RTL of rs3;
+   reset mutant ``idle_without_flush``, caught by ``presetn_one_edge`` alone", "mended
+   (rs4)"

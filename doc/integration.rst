@@ -673,7 +673,7 @@ release 1.3 in metal is planned again for release 2.0 from its own map.
 Releases 1.4 and 2.1
 --------------------
 
-Releases 1.4 (900 MHz) and 2.1 (1.0 GHz) are one layout, run rs3, laid out
+Releases 1.4 (900 MHz) and 2.1 (1.0 GHz) are one layout, run rs4, laid out
 for a 1,000 ps core clock from the RTL of release 1.3 with the reset and
 control loop mends. Both drop into the slot of release 1.3 unchanged: their
 LEF holds the pins and supply pins of release 1.3, and the two LEFs are the
@@ -690,54 +690,59 @@ one that samples the reset low (EA+2 for ``rst_n``, PA+2 for ``presetn``), and
 its outputs are 0 from that edge; the two edges before it still take requests
 and give results. A CTRL or THRESHOLD write while the APB side sees the core
 in reset completes within eight ``pclk`` cycles, where release 1.3 completed
-it without wait states. The release of each reset is timed as before.
+it without wait states. After an APB reset the control loop launches again
+only once the core side has answered a flush, which needs ``clk`` to run, so
+CTRL and THRESHOLD writes and counter reads taken after the reset wait for
+``clk`` as they do while it is stopped. The release of each reset is timed as
+before.
 
-Port timing, worst slack of each port group in flat timing of layout rs3
+Port timing, worst slack of each port group in flat timing of layout rs4
 with each product's constraints (``build/grade/handoff_900/flat`` and
 ``build/grade/handoff/flat``):
 
 ======== ============ ======================== ============== ==============
 Group    Budget       Setup SS, 1.4 / 2.1 (ps) Hold SS (ps)   Hold FF (ps)
 ======== ============ ======================== ============== ==============
-``disp`` 445 ps in    +389.1 / +278.1          +65.1          +18.5
-``wb``   555 ps in    +292.5 / +181.5          +44.4          +13.8
-``lsu``  600 ps in    +245.2 / +134.2          +40.2          +13.7
-``ren``  500 ps out   +384.4 / +273.4          +95.6          +48.3
-``apb``  5 ns in      +4,179.0 / +4,179.0      +59.0          +22.1
-``apb``  5 ns out     +4,819.0 / +4,819.0      +91.2          +44.9
-``scan`` half period  +303.8 / +248.3          +34.7          +8.0
+``disp`` 445 ps in    +404.5 / +293.5          +55.6          +19.4
+``wb``   555 ps in    +279.0 / +168.0          +52.0          +18.4
+``lsu``  600 ps in    +239.6 / +128.6          +51.2          +19.3
+``ren``  500 ps out   +380.6 / +269.6          +101.3         +48.6
+``apb``  5 ns in      +4,174.2 / +4,174.2      +54.4          +18.2
+``apb``  5 ns out     +4,806.5 / +4,806.5      +88.1          +43.6
+``scan`` half period  +295.6 / +240.1          +33.0          +8.4
          in
-``scan`` half period  +335.3 / +279.8          +95.1          +44.4
+``scan`` half period  +335.4 / +279.9          +76.7          +37.4
          out
 ======== ============ ======================== ============== ==============
 
-The clock check on the extracted wires of layout rs3 gives (``make
+The clock check on the extracted wires of layout rs4 gives (``make
 grade-clock-check``, in the release target):
 
 ====== ====== ============ ========= ============= ========= ==================
 Clock  Corner Registers    Mean (ps) Range (ps)    Skew (ps) Port offset (ps)
 ====== ====== ============ ========= ============= ========= ==================
-clk    SS     10,471       289.8     268.2 - 302.9 34.7      21.6
-clk    FF     10,471       175.8     160.9 - 187.2 26.3      14.9
-pclk   SS     378          152.1     132.8 - 157.7 24.9      19.3
-pclk   FF     378          84.7      75.3 - 90.0   14.7      9.5
+clk    SS     10,482       292.2     277.9 - 305.0 27.1      14.0
+clk    FF     10,482       175.8     166.2 - 184.8 18.6      7.8
+pclk   SS     380          149.0     129.2 - 161.8 32.6      18.8
+pclk   FF     380          83.1      73.2 - 92.6   19.4      8.9
 ====== ====== ============ ========= ============= ========= ==================
 
 Every macro clock pin leads the earliest register that launches into it, by
-19.6 ps or more at FF and 39.6 ps or more at SS. Through the views of either
+15.7 ps or more at FF and 36.8 ps or more at SS. Through the views of either
 product, the worst setup and hold slack of every port group agrees with flat
-timing of rs3 within 0.80 ps at every corner and in both modes.
+timing of rs4 within 0.61 ps at every corner and in both modes.
 
-On the testbench's workload, release runs so33 and so35 give 35.23 mW at
-900 MHz and 37.89 mW at 1.0 GHz, with the macro power of each product's
+On the testbench's workload, release runs so37 and so39 give 35.24 mW at
+900 MHz and 38.27 mW at 1.0 GHz, with the macro power of each product's
 specification added as for releases 1.3 and 2.0. The static drop from the
-bump feed points is VDD 1.46% and VSS 2.00% at 900 MHz, and VDD 1.54% and
-VSS 2.21% at 1.0 GHz, against the 3% limit. The grid is that of release 1.3.
+bump feed points is VDD 1.45% and VSS 1.84% at 900 MHz, and VDD 1.55% and
+VSS 2.03% at 1.0 GHz, against the 3% limit. The grid is that of release 1.3.
 
-The chains hold all 10,721 flops, the four reset synchroniser flops among
-them: chains 0 to 7 hold 1,292 or 1,293 flops and chain 8, on ``pclk``, holds
-378 (``make grade-chains``). The 1,152 spare cells stand in 64 clusters of the
+The chains hold all 10,726 flops, the four reset synchroniser flops among
+them: chains 0 to 7 hold 1,293 or 1,294 flops and chain 8, on ``pclk``, holds
+380 (``make grade-chains``). The 1,224 spare cells stand in 68 clusters of the
 kinds of release 1.2, with their inputs tied and their flops on no chain; no
-placed cell is farther than 13.2 um from a cluster. Their map is
+placed cell is farther than 14.0 um from a cluster. Their map is
 ``lvp_spares.txt`` of each release folder. No cell stands in the 20 rows south
-of the monitor keep-out, whose rows have no M9 strap over them.
+of the monitor keep-out, whose rows have no M9 strap over them, nor in the two
+rows above it.

@@ -3,7 +3,7 @@ Layout runs
 
 Each run below was made on the working tree before it was committed, on
 2026-12-20, eco4 to so18 on 2026-12-21, so19 and so20 on 2026-12-21 and
-2026-12-22, gr1 to so24 on 2026-12-22, and rs1 to so35 on 2026-12-23. Setup
+2026-12-22, gr1 to so24 on 2026-12-22, and rs1 to so39 on 2026-12-23. Setup
 slack is the worst at the slow corner and hold slack the worst at the fast
 corner, as the flow's own reports give them at the last stage reached
 (placement estimates at the tree, global routes at global routing, extracted
@@ -12,10 +12,10 @@ so every other total negative slack was 0; that of fz1 and fz2 was not
 recorded. Overflow counts the tracks over the adjusted capacity, the most that
 global routing reported in the run (before or after its repairs). Runs so1 to
 so4 are the sign-off command's, and their slacks are its own. rs2, so26 to
-so29 and so31 to so35 ran in a clean checkout of the commit given, the others
-in the project's build folder. For rs1 to rs3 the overflow is that after global
-routing's repairs; their first routes overflowed by 4,873, 4,199 and 4,459
-tracks.
+so29 and so31 to so39 ran in a clean checkout of the commit given, the others
+in the project's build folder. For rs1 to rs4 the overflow is that after global
+routing's first routes; those overflowed by 4,873, 4,199, 4,459, 4,079
+(rs4a), 3,071 (rs4b) and 2,938 (rs4) tracks.
 
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 Run     Stage reached           Setup ps   TNS    Hold ps    Overflow  DRC                              Area                       Tree
@@ -117,6 +117,14 @@ so32    record, lvp_900         +193.4     0      +8.1       --        routing 0
 so33    release, lvp_900        +193.4     0      +8.1       --        routing 0, DRC 0                 cells 8,655 um2, 53.1 %    2ab5380
 so34    record, lvp_1g          +82.4      0      +8.1       --        routing 0, DRC 0                 cells 8,655 um2, 53.1 %    2ab5380
 so35    release, lvp_1g         +82.4      0      +8.1       --        routing 0, DRC 0                 cells 8,655 um2, 53.1 %    2ab5380
+rs4a    layout 1.4/2.1, global  +81.0      0      +15.0      7         --                               not recorded               d9a37d3
+        routing
+rs4b    layout 1.4/2.1, GDS     +79.6      0      +6.2       1         router 0                         not recorded, 53.4 %       c22ee08
+rs4     layout 1.4/2.1, GDS     +85.7      0      +7.9       0         router 0                         56,062 cells, 53.4 %       9e1f9b4
+so36    record, lvp_900         +202.9     0      +7.7       --        routing 0, DRC 0                 cells 8,711 um2, 53.4 %    2fd59e9
+so37    release, lvp_900        +202.9     0      +7.7       --        routing 0, DRC 0                 cells 8,711 um2, 53.4 %    2fd59e9
+so38    record, lvp_1g          +91.9      0      +7.7       --        routing 0, DRC 0                 cells 8,711 um2, 53.4 %    2fd59e9
+so39    release, lvp_1g         +91.9      0      +7.7       --        routing 0, DRC 0                 cells 8,711 um2, 53.4 %    2fd59e9
 ======  ======================  =========  =====  =========  ========  ===============================  =========================  ====================
 
 Runs ir10, ir14, ir27, ir29, ir30 and ir54 ran only the power and drop
@@ -178,4 +186,5 @@ Record                         Runs
 ``rs2_reset.rst``              rs1, so25 and rs2: the reset mends, one layout for both
 ``release_1.4_2.1.rst``        so26 to so29: the release of releases 1.4 and 2.1
 ``rs3_loop.rst``               rs3, so30 to so35: the control loop mend and its release
+``rs4_flush.rst``              rs4a, rs4b, rs4, so36 to so39: the control loop flush and its release
 =============================  ====================================================

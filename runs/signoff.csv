@@ -26,20 +26,20 @@ lvp_1g,bench_predictions_per_cycle,3
 lvp_1g,bench_reset_write_completion_max_pclk,5
 lvp_1g,bench_sustained_from_ns,634
 lvp_1g,bench_sustained_to_ns,1506
-lvp_1g,cell_area_um2,8655.26
+lvp_1g,cell_area_um2,8711.23
 lvp_1g,core_area_um2,32843.7
 lvp_1g,die_area_um2,34451.5
-lvp_1g,excepted_endpoints,1328
+lvp_1g,excepted_endpoints,1336
 lvp_1g,exceptions,10
-lvp_1g,hold_slack_ns,0.008141
+lvp_1g,hold_slack_ns,0.007746
 lvp_1g,lookup_latency_spread,0
 lvp_1g,max_delays_ns,1
 lvp_1g,period_ns,1
-lvp_1g,power_mw,37.8872
-lvp_1g,setup_slack_ns,0.082438
-lvp_1g,synth_cells,45429
-lvp_1g,timed_endpoints,45664
-lvp_1g,wire_length_um,603024
+lvp_1g,power_mw,38.2731
+lvp_1g,setup_slack_ns,0.091907
+lvp_1g,synth_cells,45659
+lvp_1g,timed_endpoints,45684
+lvp_1g,wire_length_um,594863
 lvp_900,bench_cvu_searches_per_cycle,5
 lvp_900,bench_lookup_latency_max,7
 lvp_900,bench_lookup_latency_min,7
@@ -47,20 +47,20 @@ lvp_900,bench_predictions_per_cycle,3
 lvp_900,bench_reset_write_completion_max_pclk,5
 lvp_900,bench_sustained_from_ns,701
 lvp_900,bench_sustained_to_ns,1669.8
-lvp_900,cell_area_um2,8655.26
+lvp_900,cell_area_um2,8711.23
 lvp_900,core_area_um2,32843.7
 lvp_900,die_area_um2,34451.5
-lvp_900,excepted_endpoints,1328
+lvp_900,excepted_endpoints,1336
 lvp_900,exceptions,10
-lvp_900,hold_slack_ns,0.008141
+lvp_900,hold_slack_ns,0.007746
 lvp_900,lookup_latency_spread,0
 lvp_900,max_delays_ns,1.111
 lvp_900,period_ns,1.111
-lvp_900,power_mw,35.2268
-lvp_900,setup_slack_ns,0.193438
-lvp_900,synth_cells,45429
-lvp_900,timed_endpoints,45664
-lvp_900,wire_length_um,603024
+lvp_900,power_mw,35.2367
+lvp_900,setup_slack_ns,0.202907
+lvp_900,synth_cells,45659
+lvp_900,timed_endpoints,45684
+lvp_900,wire_length_um,594863
 lvp_eco,bench_cvu_searches_per_cycle,5
 lvp_eco,bench_lookup_latency_max,7
 lvp_eco,bench_lookup_latency_min,7
