@@ -228,8 +228,8 @@ What was not run
   Its restart points were chosen with the rs3 RTL at hand,
   and it does not catch the mutant ``idle_without_flush``, which
   ``presetn_one_edge`` catches.
-- The issue's two cases were not replayed at their own times; the run sweeps
-  the stop and restart points instead.
+- The two cases of finding RS8 were not replayed at the times at which they
+  were first found; the run sweeps the stop and restart points instead.
 - No mutant of the flush handshake but ``idle_without_flush`` was tried.
 - The RTL proof, the release hashes, the growth report and the ECO chain of
   earlier releases were not run; they need commit 9b9806a.
